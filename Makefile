@@ -13,7 +13,11 @@ NUM_CORES ?= $(or $(NUM_CORES_$(LEVEL)),2)
 CONFIG  = flow/$(LEVEL)/config.mk
 RESULTS = $(WORK)/results/asap7/$(LEVEL)/base
 
-RTL = $(or $(VERILOG_FILES),rtl/einj_pkg.sv $(filter-out rtl/einj_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+# Synthesis reads every RTL file and elaborates the level's own modules, so
+# only a level's own files restart it. The top takes the lane as a black box.
+RTL_einj_lane = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/einj_lane.json"))["files"]))')
+RTL_einj_top  = $(shell $(PYTHON) -c 'import json; lane = set(json.load(open("designs/einj_lane.json"))["files"]) - {"rtl/einj_pkg.sv", "rtl/einj_sync2.sv", "rtl/einj_reset_sync.sv", "rtl/einj_icg.sv"}; print(" ".join(f for f in json.load(open("design.json"))["files"] if f not in lane))')
+RTL = $(or $(VERILOG_FILES),$(RTL_$(LEVEL)),rtl/einj_pkg.sv $(filter-out rtl/einj_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 # The platform assigns DONT_USE_CELLS with '=', so the whole list is given
 # here. DFFHQx4 is added because it has no scan twin.

@@ -41,8 +41,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 # ----------------------------------------------------------------------------
 if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
     # The flow leaves scan_en free so that repair also sees the shift paths.
-    # It is then bounded as a static input, without a hold check.
-    set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
+    # It is then bounded as a static input, without a hold check. The tester
+    # changes it with the clocks held, 4,000 ps ahead of the next edge as it
+    # does scan_in, so that is its bound to every scan flop, the lanes'
+    # included. A tighter bound made repair chain buffers across the die.
+    set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 } else {
     # Functional mode: scan flops capture D and the clock gates follow ENA

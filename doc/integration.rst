@@ -112,7 +112,9 @@ Chains           Level  Flops                                        scan_in   s
 
 Shift runs with scan_en high and all six clocks at 100 MHz. The tester
 drives scan_in within 4,000 ps after a clock edge and takes scan_out at least
-4,000 ps before the next one. scan_en is held low in the functional mode.
+4,000 ps before the next one. It changes scan_en only while the clocks are
+held, at least 4,000 ps before the next edge, and the design delivers it to
+every scan flop within that time. scan_en is held low in the functional mode.
 
 6 Views
 =======

@@ -172,9 +172,13 @@ module einj_expander
   logic [6:0]             span_last;
   logic                   span_parity;
   logic [SIGN_BITS-1:0]   span_rule;
+  logic [5:0]             start_offset;
   logic [6:0]             start_last;
 
-  assign start_last = 7'(start_ui[5:0]) + 7'(length_m1);
+  // The offset is taken through an unsigned net, because the slang front end
+  // sign-extends a part-select of a signed vector inside a size cast.
+  assign start_offset = start_ui[5:0];
+  assign start_last   = 7'(start_offset) + 7'(length_m1);
 
   always_comb begin
     span_valid  = 1'b0;
@@ -184,7 +188,7 @@ module einj_expander
     span_rule   = '0;
     if (start_now) begin
       span_valid  = 1'b1;
-      span_first  = start_ui[5:0];
+      span_first  = start_offset;
       span_last   = start_last;
       span_parity = start_ui[0];
       span_rule   = rule;

@@ -146,3 +146,52 @@ driver = "BUFx4_ASAP7_75t_L"
 what   = "latch"
 names  = ["scan_lockup*"]
 reason = "chain 0's lockup latch between the core_clk and lane_clk flops of the partition"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+# core_clk and lane_clk come from separate references, so every path between
+# them is asynchronous (Gallegos-EINJ Specification, section 5).
+[[crossing]]
+scheme = "reset"
+from   = ["lane_rst_n"]
+to     = ["u_core_if.u_lane_reset_sync.reset_stage"]
+reason = "asynchronous lane reset, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_if.u_core_reset_sync.reset_stage"]
+reason = "asynchronous core reset, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_if.cfg_enable_q", "u_core_if.cfg_precode_q",
+          "u_core_if.lane_ack_q", "u_core_if.lane_in_reset_q", "u_core_if.port_request_q",
+          "u_core_if.u_event_fifo.read_ack", "u_core_if.u_event_fifo.read_request",
+          "u_core_if.u_event_fifo.write_ack", "u_core_if.u_event_fifo.write_request",
+          "u_core_if.u_record_fifo.read_ack", "u_core_if.u_record_fifo.read_request",
+          "u_core_if.u_record_fifo.write_ack", "u_core_if.u_record_fifo.write_request"]
+reason = "static configuration levels and four-phase handshake levels, each into a two-flop synchronizer"
+
+# Synthesis merges the Gray pointer's top bit with the binary count's, so
+# that bit reaches the synchronizer from the binary register.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_if.u_record_fifo.write_gray", "u_core_if.u_record_fifo.write_bin[3]",
+          "u_core_if.u_record_fifo.read_gray", "u_core_if.u_record_fifo.read_bin[3]",
+          "u_core_if.u_event_fifo.write_gray", "u_core_if.u_event_fifo.write_bin[4]",
+          "u_core_if.u_event_fifo.read_gray", "u_core_if.u_event_fifo.read_bin[4]"]
+gated_by = ["u_core_if.u_record_fifo.write_held", "u_core_if.u_record_fifo.read_held",
+            "u_core_if.u_event_fifo.write_held", "u_core_if.u_event_fifo.read_held"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers, skew bounded by set_max_delay; the copy is cleared while its own side is held in the reset exchange"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_if.u_record_fifo.g_row[*].word_q", "u_core_if.u_event_fifo.g_row[*].word_q"]
+reason = "FIFO words, read only at rows that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_if.port_write_q", "u_core_if.port_addr_q", "u_core_if.lane_rdata_q"]
+reason = "register port request and read data, held while the four-phase handshake's synchronized request or acknowledge is up"
