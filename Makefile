@@ -160,3 +160,20 @@ clean:
 include flow/einj_top/top.mk
 include ci.mk
 include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Full build and sign-off
+# ----------------------------------------------------------------------------
+# Every level from RTL to GDS, the lane's views from its routed database,
+# then the sign-off of each level and the project's own checks. A failing
+# step does not stop the rest, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds LEVEL=einj_lane
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory gds LEVEL=einj_top
+	@failed=0; \
+	signoff run signoff/einj_lane.toml || failed=1; \
+	signoff run signoff/einj_top.toml || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	exit $$failed

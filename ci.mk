@@ -22,6 +22,6 @@ ci-lane:
 # Top level from its synthesized netlist, with the lane as a black box
 # described by the placed lane's views
 ci-top: ci-lane
-	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory lane-views LANE_SOURCE=build/einj_lane/placed.odb LANE_SPEF= LANE_TREE=0
 	$(MAKE) --no-print-directory synth LEVEL=einj_top
 	signoff run signoff/einj_top.toml --early build/einj_top/synth.v --out build/signoff/ci_top_early

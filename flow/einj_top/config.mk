@@ -75,3 +75,32 @@ export GPL_TIMING_DRIVEN = 1
 
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/einj_top/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/einj_top/global_place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# As in the lane: one LVT BUFx12, clock wires on M4 and M5, clusters of 20
+# sinks within 10 um. The lanes' core_clk pins carry their insertion delay
+# in the views, which the tree builder balances against the top's flops.
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 10
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/einj_top/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/einj_top/cts_post.tcl
+export TOP_SDC                = $(SDC_FILE)
+
+# The hold margin covers the step from estimated to extracted parasitics
+# and the SRAM inputs' hold.
+export HOLD_SLACK_MARGIN = 15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/einj_top/global_route_pre.tcl
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/einj_top/final_post.tcl

@@ -9,13 +9,15 @@ NUM_CORES_einj_top = 8
 # ----------------------------------------------------------------------------
 # Lane abstract views
 # ----------------------------------------------------------------------------
-# The views come from the lane's placed database until it is routed. Give
-# LANE_SOURCE, LANE_SPEF and LANE_TREE = 1 for the routed one.
-LANE_WORK   ?= build/einj_lane
-LANE_VIEWS  ?= $(LANE_WORK)/views
-LANE_SOURCE ?= $(LANE_WORK)/placed.odb
-LANE_SPEF   ?=
-LANE_TREE   ?= 0
+# The views come from the routed lane, with its clock tree and extracted
+# parasitics. CI, which stops at placement, writes them from the placed
+# lane with ideal clocks instead.
+LANE_WORK    ?= build/einj_lane
+LANE_VIEWS   ?= $(LANE_WORK)/views
+LANE_RESULTS  = $(LANE_WORK)/results/asap7/einj_lane/base
+LANE_SOURCE  ?= $(LANE_WORK)/final.odb
+LANE_SPEF    ?= $(LANE_RESULTS)/6_final.spef
+LANE_TREE    ?= 1
 
 LANE_CORNERS = slow typ fast
 LANE_LEF     = $(LANE_VIEWS)/einj_lane.lef
