@@ -37,8 +37,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Each stage reruns when the Design section or its own section of the level's
 # config.mk changes, and not for an edit elsewhere in that file.
 section = awk -v want='$(1)' \
-    'previous ~ /^\# -{20}/ && /^\# [A-Z]/ { name = substr($$0, 3) } \
-     { previous = $$0 } name == "Design" || name == want' $(CONFIG)
+    'above ~ /^\# -{20}/ && previous ~ /^\# [A-Z]/ && /^\# -{20}/ { name = substr(previous, 3) } \
+     { above = previous; previous = $$0 } name == "Design" || name == want' $(CONFIG)
 
 $(WORK)/%.settings: $(CONFIG) FORCE
 	@mkdir -p $(@D)

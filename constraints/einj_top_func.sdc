@@ -94,7 +94,10 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # Chains 0 to 3 are the top's own, on core_clk. Lane N has chains 4 + 4N to
 # 7 + 4N: the first starts on its core_clk flops and all end on lane_clkN.
 # The ports carry nothing in this mode. They get 500 ps, and the partition
-# 750 ps, which leaves 250 ps for the route between them.
+# 750 ps, which leaves 250 ps for the route between them. Outputs leave
+# 200 ps outside, because a lane chain's last flop sits behind the
+# partition's lane_clk tree (about 250 ps at SS), which the budget, counted
+# from the lane clock pin, must carry.
 set core_outside [at_mean_arrival core_clk]
 set core_scan_in  {}
 set core_scan_out {}
@@ -107,7 +110,7 @@ foreach lane $lanes {
 }
 set_input_delay  {*}$core_outside -max 500 $core_scan_in
 set_input_delay  {*}$core_outside -min 0   $core_scan_in
-set_output_delay {*}$core_outside -max 500 $core_scan_out
+set_output_delay {*}$core_outside -max 200 $core_scan_out
 set_output_delay {*}$core_outside -min 0   $core_scan_out
 
 foreach lane $lanes {
@@ -122,7 +125,7 @@ foreach lane $lanes {
     }
     set_input_delay  {*}$outside -max 500 $lane_scan_in
     set_input_delay  {*}$outside -min 0   $lane_scan_in
-    set_output_delay {*}$outside -max 500 $lane_scan_out
+    set_output_delay {*}$outside -max 200 $lane_scan_out
     set_output_delay {*}$outside -min 0   $lane_scan_out
 }
 

@@ -72,6 +72,8 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.0]
 
 # Scan ports carry nothing in the functional mode and get a core budget.
+# Outputs keep 200 ps outside, since a lane chain ends behind the lane's
+# own clock tree.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -80,7 +82,7 @@ input_ns = [0.0, 0.5]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "scan_in*"
@@ -106,3 +108,16 @@ load_ff = 10.0
 name = "einj_lane"
 lef  = "build/einj_lane/views/einj_lane.lef"
 lib  = { slow = "build/einj_lane/views/einj_lane_slow.lib", typical = "build/einj_lane/views/einj_lane_typ.lib", fast = "build/einj_lane/views/einj_lane_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "einj_rs_decoder"
+text   = ["default: begin"]
+reason = "state_t names 14 of the 16 codes and the state register only ever loads a named state, so no input reaches codes 14 and 15"
+
+[[coverage.exclude]]
+module = "einj_rs_decoder"
+text   = ["if (!found || horner_value != held_product) begin"]
+reason = "Forney runs only for copies of at most 15 errors, which RS(544,514) locates uniquely. Every root is then a copied position with its copied value, so the branch can only flag a decoder fault."

@@ -840,9 +840,18 @@ module einj_tb;
   // the run) and codeword, from the records the bench saw.
   function automatic bit audit_expected(input int seq, input int codeword, input logic [3:0] lanes,
                                         input int outcome, input int located);
+    int errored;
+    return audit_reference(seq, codeword, lanes, outcome, located, errored);
+  endfunction
+
+  // The same, also giving the number of errored symbols of the pair that
+  // matched.
+  function automatic bit audit_reference(input int seq, input int codeword, input logic [3:0] lanes,
+                                         input int outcome, input int located, output int errored);
     int            positions[$];
     int            values[$];
     audit_result_t result;
+    errored = -1;
     foreach (pairs.pairs[number]) begin
       if ((number & 8'hFF) != seq)
         continue;
@@ -850,8 +859,10 @@ module einj_tb;
         continue;
       pairs.codeword_errors(number, codeword, lanes, positions, values);
       result = rs_audit(positions, values);
-      if (result.outcome == outcome && (!result.success || result.located == located))
+      if (result.outcome == outcome && (!result.success || result.located == located)) begin
+        errored = positions.size();
         return 1;
+      end
     end
     return 0;
   endfunction
@@ -863,6 +874,54 @@ module einj_tb;
       counts[i] = data;
     end
     read_register(REG_AUDIT_LAST, last);
+  endtask
+
+  typedef struct {
+    longint seen;
+    int     judged;
+    int     codeword_b;
+    int     clean;
+    int     corrected;
+    int     uncorrectable;
+  } audit_tally_t;
+
+  // Polls AUDITS for the given time and judges the last audit whenever the
+  // count has moved. Audits that end between two polls are not judged.
+  task automatic watch_audits(input logic [3:0] lanes, input realtime duration, inout audit_tally_t tally);
+    realtime     started;
+    logic [31:0] data;
+    longint      counts [4];
+    logic [31:0] last;
+    int          errored;
+    started = $realtime;
+    while ($realtime - started < duration) begin
+      #500ns;
+      read_register(REG_AUDITS, data);
+      if (data == tally.seen)
+        continue;
+      read_audit(counts, last);
+      tally.seen = counts[0];
+      tally.judged++;
+      if (verbose)
+        $display("AUDIT %0d at %0t: outcome %0d, located %0d, codeword %0d, seq %02h", counts[0], $realtime,
+                 last[31:30], last[20:16], last[8], last[7:0]);
+      if (!audit_reference(int'(last[7:0]), int'(last[8]), lanes, int'(last[31:30]), int'(last[20:16]),
+                           errored)) begin
+        fail($sformatf("audit of pair %02h %s: outcome %0d with %0d located is not the reference",
+                       last[7:0], last[8] ? "B" : "A", last[31:30], last[20:16]));
+        continue;
+      end
+      expect_equal("audit counters add up", counts[0], counts[1] + counts[2] + counts[3]);
+      expect_equal("MISMATCHES", counts[2], 0);
+      if (last[8])
+        tally.codeword_b++;
+      if (errored == 0)
+        tally.clean++;
+      else if (errored < 16)
+        tally.corrected++;
+      else
+        tally.uncorrectable++;
+    end
   endtask
 
   // ==========================================================================

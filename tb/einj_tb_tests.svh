@@ -447,6 +447,8 @@
     int             newest;
     int             visible;
     logic [31:0]    data;
+    audit_tally_t   tally;
+    realtime        audit_started;
 
     bring_up();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -473,13 +475,38 @@
     if (second.value[CNT_UNCORR] == 0 || second.value[CNT_BIN0 + 15] <= second.value[CNT_UNCORR])
       fail("markers: no codeword of 15 and of 16 errored symbols");
 
-    ctrl[CTRL_LOG_FREEZE] = 1'b1;
+    // Audit of a corrected codeword. Codeword A loses records to the R
+    // limit in every pair, so its copies are dropped and only B is audited.
+    tally = '{default: 0};
+    write_register(REG_AUDIT_INTERVAL, 32'h3);
+    ctrl[CTRL_AUDIT_ENABLE] = 1'b1;
     write_ctrl(ctrl);
-    wait_pairs(1);
+    audit_started = $realtime;
+    while (tally.corrected == 0 && $realtime - audit_started < 30000.0)
+      watch_audits(4'hF, 1000.0, tally);
+    if (tally.corrected == 0 || tally.codeword_b == 0)
+      fail("markers: no audit of a corrected codeword B");
+    ctrl[CTRL_AUDIT_ENABLE] = 1'b0;
+    write_ctrl(ctrl);
+    take_snapshot(first, 0, 4'hF);
+    wait_pairs(3);
+    take_snapshot(second, 1, 4'hF);
+    void'(judge_snapshots(first, second, 4'hF, "markers after audits"));
+
+    // Every other pair has an uncorrectable A, so the log freezes within
+    // two pairs and its newest entry is that pair.
+    ctrl[CTRL_FREEZE_ON_UNC] = 1'b1;
+    write_ctrl(ctrl);
+    wait_pairs(3);
+    read_register(REG_CORE_STATUS, data);
+    expect_equal("log_frozen on an uncorrectable pair", data[0], 1);
     judge_log(4'hF, 6, 2, newest, visible);
-    clear_log();
-    ctrl[CTRL_LOG_FREEZE] = 1'b0;
+    if (!pairs.classified(newest, 4'hF) ||
+        pairs.errored(newest, 0, 4'hF) < 16 && pairs.errored(newest, 1, 4'hF) < 16)
+      fail($sformatf("log frozen at pair %0d, which has no classified uncorrectable codeword", newest));
+    ctrl[CTRL_FREEZE_ON_UNC] = 1'b0;
     write_ctrl(ctrl);
+    clear_log();
 
     // A missing marker on lane 1, an early one on lane 2 and an extra one
     // with a far pair number on lane 3.
@@ -509,12 +536,16 @@
   // ==========================================================================
 
   task automatic test_counters();
-    int          delay [LANES];
-    logic [31:0] ctrl;
-    logic [31:0] data;
-    snapshot_t   shots [5];
-    bit          slverr;
-    bit          timeout;
+    int           delay [LANES];
+    logic [31:0]  ctrl;
+    logic [31:0]  data;
+    snapshot_t    shots [5];
+    bit           slverr;
+    bit           timeout;
+    audit_tally_t tally;
+    realtime      audit_started;
+    longint       counts [4];
+    logic [31:0]  last;
 
     bring_up();
 
@@ -626,6 +657,51 @@
     if (data == 32'h5555_0000)
       fail("SEED_LO written while the engine runs");
     wait_pairs(3);
+
+    // Audits from a fresh start: codeword A clean and B with sixteen
+    // errored symbols, one a burst, and an interval of 0
+    for (int lane = 0; lane < LANES; lane++)
+      models[lane].stop_markers();
+    reset_all(LANE_RESET_NS, CORE_RESET_NS, APB_RESET_NS);
+    pairs = new();
+    for (int lane = 0; lane < LANES; lane++)
+      models[lane].pairs = pairs;
+    plant_codeword_b(4, 0);
+    write_register(REG_AUDIT_INTERVAL, 32'h0);
+    ctrl = 32'h0;
+    ctrl[3:0] = 4'hF;
+    ctrl[11:8] = 4'h7;
+    delay = '{0, 0, 0, 0};
+    start_exact(ctrl, 150, delay);
+    wait_pairs(3);
+    ctrl[CTRL_AUDIT_ENABLE] = 1'b1;
+    write_ctrl(ctrl);
+    tally = '{default: 0};
+    audit_started = $realtime;
+    while ((tally.clean == 0 || tally.uncorrectable == 0) && $realtime - audit_started < 20000.0)
+      watch_audits(4'hF, 500.0, tally);
+    if (tally.clean == 0)
+      fail("no audit of a clean codeword A");
+    if (tally.uncorrectable == 0)
+      fail("no audit of codeword B with 16 errored symbols");
+
+    // Audit clear once the decoder is idle
+    ctrl[CTRL_AUDIT_ENABLE] = 1'b0;
+    write_ctrl(ctrl);
+    audit_started = $realtime;
+    do begin
+      #200ns;
+      read_register(REG_CORE_STATUS, data);
+    end while (data[1] && $realtime - audit_started < 20000.0);
+    expect_equal("audit_busy with audit off", data[1], 0);
+    read_audit(counts, last);
+    expect_equal("audit counters add up before the clear", counts[0], counts[1] + counts[2] + counts[3]);
+    write_register(REG_CLEAR, 32'h2);
+    for (int i = 0; i < 4; i++) begin
+      read_register(REG_AUDITS + 12'(4 * i), data);
+      expect_equal($sformatf("audit counter %0d after a clear", i), data, 0);
+    end
+    wait_pairs(2);
   endtask
 
   // ==========================================================================
@@ -977,6 +1053,13 @@
   // pair need all eight states, so the first event is also the wrap event,
   // which holds because the last burst ends on the pair's last UI.
   task automatic plant_fifteen();
+    plant_codeword_b(3, 1);
+  endtask
+
+  // The same with the given number of B symbols on lane 2 (3 or 4), and
+  // with or without one errored symbol of A on lane 3. Without it, engine 3
+  // is left unprogrammed and must stay disabled.
+  task automatic plant_codeword_b(input int lane2_symbols, input bit a_symbol);
     planned_burst_t bursts[$];
     int             start;
     int             previous_end;
@@ -984,11 +1067,11 @@
       set_pattern(lane, SYMBOLS_PER_PAIR);
       bursts.delete();
       if (lane == 0 || lane == 2)
-        for (int i = 0; i < (lane == 0 ? 4 : 3); i++)
+        for (int i = 0; i < (lane == 0 ? 4 : lane2_symbols); i++)
           bursts.push_back('{offset: 155 + 200 * i + 10 * lane, length: 5, sign: SIGN_UP});
-      if (lane == 3)
+      if (lane == 3 && a_symbol)
         bursts.push_back('{offset: 500, length: 1, sign: SIGN_UP});
-      if (lane != 1)
+      if (lane != 1 && bursts.size() > 0)
         program_periodic(lane, bursts, PAIR_UI);
     end
     for (int i = 0; i < 8; i++) begin

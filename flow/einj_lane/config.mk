@@ -36,7 +36,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # are too slow for 941 ps at SS. ABC maps for delay against the first
 # period of the SDC.
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS         = -noabc
+# Without FSM extraction the state registers keep their RTL names and
+# encoding, which the RTL equivalence check pairs register by register.
+export SYNTH_ARGS         = -noabc -nofsm
 export ABC_AREA           = 0
 export ADDER_MAP_FILE     =
 
@@ -68,6 +70,10 @@ export POST_PDN_TCL       = $(FLOW_DIR)/einj_lane/io.tcl
 # room near their flops.
 export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
+
+# Repair keeps slew 20% under the limit, because routing raised a 105-pin
+# net that placement estimated under 320 ps to 337 ps at SS.
+export SLEW_MARGIN = 20
 
 # Scan chains are stitched by location once the flops are placed
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/einj_lane/global_place.tcl

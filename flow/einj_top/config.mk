@@ -42,7 +42,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_DIR)/einj_lane_
 # Synthesis
 # ----------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS         = -noabc
+# Without FSM extraction the state registers keep their RTL names and
+# encoding, which the RTL equivalence check pairs register by register.
+export SYNTH_ARGS         = -noabc -nofsm
 export ABC_AREA           = 0
 export ADDER_MAP_FILE     =
 
