@@ -11,10 +11,6 @@ read_sdc $::env(LANE_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# Hold repair may use the platform's delay cells, barred with every *xp*
-# cell: a scan link or scan input then takes one cell where it took two or
-# three BUFx2, which keeps the hold buffers under 8% of the cell area.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 
 detailed_placement

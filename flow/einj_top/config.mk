@@ -93,9 +93,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/einj_top/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/einj_top/cts_post.tcl
 export TOP_SDC                = $(SDC_FILE)
 
-# The hold margin covers the step from estimated to extracted parasitics
-# and the SRAM inputs' hold.
-export HOLD_SLACK_MARGIN = 15
+# The hold margin covers the step from estimated to routed parasitics. A
+# trial run lost 41 ps on lane outputs into the record merge between the
+# tree and global routing, where repair could not mend them; the buffers
+# that 30 ps take stay near 2% of the cell area.
+export HOLD_SLACK_MARGIN = 30
 
 # ----------------------------------------------------------------------------
 # Routing
