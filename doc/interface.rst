@@ -185,6 +185,10 @@ Address   Name             Meaning
                            located[20:16], codeword[8], seq[7:0]
 ========= ================ =====================================================
 
+AUDIT_LAST describes the last audit that has ended. All of its fields are
+updated together when that audit ends, so a read while the next audit runs
+returns the previous result in full.
+
 3.5 Engines
 -----------
 

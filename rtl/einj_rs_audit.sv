@@ -143,6 +143,8 @@ module einj_rs_audit
   // Busy and last result
   // ==========================================================================
 
+  logic       running_cw;
+  logic [7:0] running_seq;
   logic       last_cw;
   logic [7:0] last_seq;
   logic [1:0] last_outcome;
@@ -159,20 +161,25 @@ module einj_rs_audit
   end
 
   always_ff @(posedge clk) begin
+    if (start) begin
+      running_cw  <= audit_cw;
+      running_seq <= audit_seq;
+    end
+  end
+
+  // Every field of the last result changes when its audit ends, so a read
+  // during the next audit never pairs one audit's label with another's result.
+  always_ff @(posedge clk) begin
     if (rst) begin
       last_cw      <= 1'b0;
       last_seq     <= '0;
       last_outcome <= '0;
       last_located <= '0;
-    end else begin
-      if (start) begin
-        last_cw  <= audit_cw;
-        last_seq <= audit_seq;
-      end
-      if (done) begin
-        last_outcome <= outcome;
-        last_located <= located;
-      end
+    end else if (done) begin
+      last_cw      <= running_cw;
+      last_seq     <= running_seq;
+      last_outcome <= outcome;
+      last_located <= located;
     end
   end
 

@@ -414,6 +414,7 @@ module einj_top
   einj_accounting u_accounting (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .word_valid       (word_valid),
     .word_data        (word_data),
     .lane_set         (lane_set),
@@ -439,6 +440,7 @@ module einj_top
   einj_log u_log (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .word_valid       (word_valid),
     .word_data        (word_data),
     .window_valid     (window_valid),
