@@ -257,3 +257,43 @@ cases given in the following table.
        is in reset, and the pclk side starts a request only from idle.
      - test=resets (lane reset during a histogram read, then a core register
        read)
+
+1.5 Findings of the first layout runs
+-------------------------------------
+
+The first clock trees and sign-off runs of both levels showed the cases in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-P1
+     - At the top no register sees the encoder inputs, so their budget counts
+       from the lane clock pin, while the partition's input registers sit
+       behind its own tree (120 ps at FF). Every encoder input missed hold by
+       up to 163 ps after the top's tree.
+     - serious
+     - The top's hold repair may use the delay cells and pads each encoder
+       input in the edge column. The serdes outputs gain the same latency
+       and keep 300 ps of setup margin.
+     - sign-off hold of the top at FF; flat timing
+   * - DR-P2
+     - The synthesis front end sign-extended a part-select of a signed vector
+       inside a size cast, so the expander's netlist started bursts 64 UI late.
+     - serious
+     - The offset is taken through an unsigned net. The bench runs on the RTL
+       as Yosys reads it (mutants) and on both netlists (gatesim).
+     - mutants and gatesim of both levels
+   * - DR-P3
+     - The accounting's and the log's clock gates had no test enable at the
+       top, so from a random start the snapshot bank copied the live counters
+       every cycle.
+     - serious
+     - scan_en is connected to both.
+     - test=resets +case=random; gatesim from random starts
