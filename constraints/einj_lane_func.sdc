@@ -91,10 +91,12 @@ set_output_delay {*}$core_outside -min 0   $core_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 # Chain 0 starts on core_clk flops and every chain ends on lane_clk flops.
-# The ports carry nothing in this mode and get the core interface budget.
-set_input_delay  {*}$core_outside -max 750 [get_ports {scan_in[0]}]
+# The ports carry nothing in this mode. An input gets the top's 500 ps and
+# 100 ps of route: with the core interface's 750 ps a scan input had no
+# window left for the hold delay its first flop needs.
+set_input_delay  {*}$core_outside -max 600 [get_ports {scan_in[0]}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[0]}]
-set_input_delay  {*}$lane_outside -max 750 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$lane_outside -max 600 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay  {*}$lane_outside -min 0   [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$lane_outside -max 750 [get_ports scan_out*]
 set_output_delay {*}$lane_outside -min 0   [get_ports scan_out*]

@@ -30,7 +30,7 @@ with open(args.design) as handle:
 
 root = os.path.dirname(os.path.abspath(args.design))
 sources = [os.path.join(root, path) for path in design["files"]]
-models = [os.path.join(root, macro["model"]) for macro in design["macros"]]
+models = [os.path.join(root, macro["model"]) for macro in design["macros"] if "model" in macro]
 bench = os.path.join(root, "scripts", "reset_x_tb.sv")
 package = os.path.join(root, "rtl", "einj_pkg.sv")
 cell_lib = os.path.join(args.platform, "lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib")

@@ -213,7 +213,7 @@ with open(combinational) as handle:
 with open(args.design) as handle:
     design = json.load(handle)
 root = os.path.dirname(os.path.abspath(args.design))
-macro_models = [os.path.join(root, macro["model"]) for macro in design.get("macros") or []]
+macro_models = [os.path.join(root, macro["model"]) for macro in design.get("macros") or [] if "model" in macro]
 for model in macro_models:
     with open(model) as handle:
         defined.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))

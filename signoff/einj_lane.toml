@@ -114,7 +114,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.750]
+input_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
