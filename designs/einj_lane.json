@@ -67,7 +67,8 @@
       "+test=log",
       "+test=resets +case=alone",
       "+test=resets +case=sweep",
-      "+test=resets +case=random +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +case=random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=workload +seed=6"
     ],
     "instance": "dut.u_lane0"
   },

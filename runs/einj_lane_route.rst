@@ -81,35 +81,54 @@ buffer. Detailed routing converged in four passes on 8 threads and took
 4 Results
 =========
 
-The flow's own timing at each stage is compared in the following table. The
-final column reads the extracted SPEF for each corner separately. Setup is
-at SS and hold at FF.
+The lane was rebuilt from synthesis with the corrected expander, without
+FSM extraction, with 20% slew margin in repair and with the scan inputs'
+functional budget at 600 ps. The flow's figures of that build are given in
+the following table (setup at SS, hold at FF, final column on the
+extracted SPEF of each corner).
 
 =========================== ============ ============ ============
 Figure                      Tree         Global route Final
 =========================== ============ ============ ============
-Cell area                   3,660 um2    3,660 um2    3,680 um2
-Utilization                 60.5%        60.5%        61%
-Hold buffers, share of area 7.93%        7.93%        7.9%
-SLVT share of cells         4.1%         4.1%         4.1%
-lane_clk setup WNS          n/a          +1.0 ps      +4.0 ps
-core_clk setup WNS          n/a          +47.4 ps     +46.8 ps
-Hold WNS at FF              -48.0 ps     -3.6 ps      -1.1 ps
+Hold buffers inserted       3,817        138          none
+Worst setup slack           n/a          n/a          +22.5 ps
+Total negative slack        n/a          n/a          0
 Routing overflow            n/a          0            0 markers
 =========================== ============ ============ ============
 
-The tree column's hold figure is the lockup path, which the flow timed at
-the functional periods until the SDC bounded it. The worst lane_clk setup
-paths end at the counters' reg_rdata and at evt_head's SI. The worst hold
-after routing is start_ui[6]/SI, a scan link, at -1.1 ps in the flow.
+Global routing used 54% of M2, 26% of M3, 35% of M4 and 1% of M5. The
+detailed route left no violation and 119,613 um of wire.
 
-5 Open Items
-============
+The project's own scripts read the final database as given in the
+following table (runs/checks holds their lines).
 
-This database was routed from the tree built with the SDC that preceded the
-lockup exceptions of the flow branch. The next run of make will restart at
-the floorplan, because that SDC has changed since. A 10 ps hold margin at
-the tree is the first thing to try there, since it would cut the hold
-buffers well below the 8% limit. Hold at FF on the scan links was not
-repaired past the last picosecond, and the lane's views for the top were
-not rewritten from this database.
+=========================== ============ ============
+Figure                      Value        Limit
+=========================== ============ ============
+Utilization                 60.66%       62%
+Hold-buffer share of area   7.9%         8%
+SLVT share of cells         2.8%         32%
+lane_clk insertion          277.8 ps     600 ps
+lane_clk skew               32.9 ps      80 ps
+Gray pointer skew           42.8 ps      900 ps
+Scan chains failing shift   0 of 4       0
+=========================== ============ ============
+
+5 Earlier Builds of the Same Session
+====================================
+
+Three builds preceded this one, and each fixed what the last showed.
+
+- The first build after the expander fix routed a 105-pin net to 337 ps of
+  slew at SS (limit 320 ps), and a scan input missed hold by 0.8 ps at FF.
+  SLEW_MARGIN = 20 cleared the slew.
+- A 20 ps hold margin at the tree stalled at -3 ps on scan_in[2] into its
+  chain's first flop, and so did the platform's delay cells, which also
+  took 8.9% of the area. The cause was the window: the functional budget of
+  750 ps left no room for the hold delay. The budget is now the top's
+  500 ps plus 100 ps of route.
+- A hold ECO on the routed database (delay cells, then a new global and
+  detailed route of every signal net) met hold at +6.5 ps but lost 41 ps of
+  setup on the same path under the old budget, and its GDS lacked ten M2
+  shapes of the database (lvs gds/wires). It was not kept, and the flow has
+  no ECO stage.

@@ -121,3 +121,71 @@ reason = "state_t names 14 of the 16 codes and the state register only ever load
 module = "einj_rs_decoder"
 text   = ["if (!found || horner_value != held_product) begin"]
 reason = "Forney runs only for copies of at most 15 errors, which RS(544,514) locates uniquely. Every root is then a copied position with its copied value, so the branch can only flag a decoder fault."
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "chain 0's lockup latch between the APB's pclk flops and the core_clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are 32-bit words on word addresses, so the byte offset is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_enable"]
+reason = "the slave takes a transfer when PSEL rises with no access in flight and ends it with PREADY, so PENABLE adds nothing it needs"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+# core_clk, pclk and the four lane clocks are asynchronous to each other
+# (Gallegos-EINJ Specification, section 5). The lanes' own crossings are
+# listed in their configuration.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.reset_stage"]
+reason = "asynchronous core reset, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.reset_stage"]
+reason = "asynchronous APB reset, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.reset_stage[1]"]
+reason = "the core domain's reset state, read in the pclk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lane_rst_n*"]
+to     = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+reason = "raw reset pins into the hardened lanes, each of which releases them through its own reset synchronizers (listed in the lane's configuration)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["lane_rst_n*"]
+to     = ["u_apb.u_lane_pin_sync.sync_stage1"]
+reason = "lane reset pins read as status in the pclk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.access_req", "u_core_regs.access_ack", "u_core_regs.lane_reset"]
+reason = "four-phase request and acknowledge levels and a static status level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.access_wdata", "u_apb.access_write", "u_apb.access_addr"]
+reason = "APB request fields, held from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.access_err", "u_core_regs.access_rdata"]
+reason = "register answer, held from before the acknowledge rises until the request falls"

@@ -193,9 +193,12 @@ module einj_tb;
       enc_mark_seq[lane] = '0;
     end
 
+    // A clock that starts high from a random state falls at time 0. That
+    // edge is skipped, because the word it drives would shift every later
+    // draw of the bench's random source, clock phases included.
     always @(negedge lane_clk[lane]) begin
       lane_word_t word;
-      if (models[lane] != null) begin
+      if (models[lane] != null && $realtime > 0) begin
         models[lane].observe(ser_data[lane], $realtime);
         word = models[lane].next_word($realtime);
         enc_data[lane] = word.data;

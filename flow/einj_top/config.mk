@@ -108,3 +108,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/einj_top/global_route_pre.tcl
 # Final
 # ----------------------------------------------------------------------------
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/einj_top/final_post.tcl
+
+# The lanes' layout comes from the partition's own GDS
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/einj_lane/final.gds

@@ -67,6 +67,8 @@ $(WORK)/floorplan.odb: $(WORK)/lane_views.done $(LANE_LIBS) \
 
 $(WORK)/placed.odb: $(LANE_LIBS) flow/einj_top/global_place_pre.tcl flow/einj_top/global_place_post.tcl
 
+$(WORK)/final.gds: $(LANE_WORK)/final.gds
+
 endif
 
 # ----------------------------------------------------------------------------
