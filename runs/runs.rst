@@ -23,6 +23,12 @@ lane, R = 2, stitched        routed       +4.0       0       -1.1 (FF)  0       
 lane, sign-off               signoff      -136.9     -       -22.9 (FF) -        0     3,660      einj_lane_signoff.rst
 top, first stitched place    placement    -34.5      -       -          -        -     -          einj_top_place.rst
 top, channels freed          placement    +4.2       0       -13.4 (FF) -        -     -          einj_top_place.rst
+lane, expander fixed         routed       +9.5       0       -0.8 (FF)  0        0     3,664      einj_lane_route.rst
+lane, no FSM recoding        signoff      +9.8       0       -7.6 (FF)  0        0     3,656      einj_lane_route.rst
+lane, routed ECO (dropped)   routed       -31.4      -47.5   +6.5 (FF)  0        0     -          einj_lane_route.rst
+lane, scan input budget      signoff      +23.4      0       +10.8 (FF) 0        0     3,649      einj_lane_signoff.rst
+top, trial tree (core_clk)   global route +0.5       -       +13 (FF)   0        -     -          einj_top_route.rst
+top, first full pass         signoff      -11.4      -       +10.7 (FF) 0        0     7,225      einj_top_route.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The

@@ -9,54 +9,64 @@ counters must read. It is built in ASAP7 as four hardened lane partitions
 accounting, a log in two SRAMs, a serial RS audit decoder and an APB3 register
 file.
 
-![Placed lane partition](runs/einj_lane_placed.png)
+![Top level GDS](runs/einj_top_final.png)
 
-The design is **not signed off**. The lane partition is routed and has had
-one full sign-off run; the top stands at placement (see Status).
+The design is **not signed off**. Both levels are routed to GDS and have had
+a full sign-off run: the lane reads SIGNOFF OPEN and the top SIGNOFF FAIL,
+with every miss listed in signoff/pending (see Status). The RTL is not
+frozen, because the last runs found a defect of the log writer.
 
 ## Targets and results
 
-The lane figures come from commit 4923766 and the top figures from the
-commit c6de7ea, as named in
-runs/runs.rst (lane routed and signed off once; top placed). "Open" marks a
-target that no run has measured yet.
+The lane figures come from the lane built at commit 4edd156 and the top
+figures from the top built at commit 04ed5fb (its GDS merge setting landed
+in b68bc24) against the previous lane build, each read by a full `signoff run` and the project's own checks
+(runs/runs.rst names the runs).
 
 | Target (specification) | Limit | Lane (einj_lane) | Top (einj_top) |
 |---|---|---|---|
-| Lane clock period | 941 ps | routed WNS +4.0 ps (flow); sign-off -136.9 ps on the scan lockup step, since bounded | placed, lane paths in views |
-| Core clock period | 1,000 ps | routed WNS +46.8 ps (flow) | placed WNS +4.2 ps, TNS 0 |
-| Hold, SS / TT / FF | 0 ps | -5.7 / -15.2 / -22.9 ps, lockup step only | open |
-| Insertion delay | 600 ps (pclk 350) | 244 ps | open |
-| Skew inside a lane | 80 ps | 29 ps (own script) | - |
-| core_clk skew across the hierarchy | 100 ps | - | open |
-| Gray pointer skew | 900 ps | open (script ready) | open |
-| Utilization in partitions | 62% | 60.8% routed | - |
-| Channels between partitions | 10 um | - | 4.32 um (floorplan) |
-| Hold buffers | 8% / 10% of cell area | 7.93% | open |
-| SLVT share | 32% of cells | 4.1% | 9.4% placed |
-| Layers | M1-M5 / M1-M7 | M1-M5, 0 DRC | open |
-| Static IR drop | 1.0% / 2.0% | open (power not measured) | 1.15% estimate at placement (20 mW a lane) |
+| Lane clock period, setup at SS | 941 ps | +23.4 ps | -11.4 ps on 18 serdes outputs |
+| Core clock period, setup at SS | 1,000 ps | met (worst path +33.6 ps) | -2.5 ps into one SRAM data pin |
+| Hold at SS / TT / FF | 0 ps | +32.0 / +21.7 / +10.8 ps | met / +20.5 / +10.7 ps |
+| Insertion delay | 600 ps (pclk 350) | 277.8 ps lane_clk | 450.7 ps core_clk, 145 ps pclk |
+| Skew inside a lane | 80 ps | 32.9 ps | - |
+| core_clk skew across the hierarchy | 100 ps | - | 126.8 ps (miss) |
+| Gray pointer skew | 900 ps | 42.8 ps | - |
+| Utilization in partitions | 62% | 60.7% | - |
+| Channels between partitions | 10 um | - | 4.32 um |
+| Hold buffers, share of cell area | 8% / 10% | 7.9% | 14.4% (miss) |
+| SLVT share of cells | 32% | 2.8% | 6.1% |
+| Layers | M1-M5 / M1-M7 | M1-M5, 0 DRC | M1-M7, 0 DRC |
+| Static IR drop | 1.0% / 2.0% shares of 3% | 0.45% | 0.86% |
+| Hold at TT (own flat timing) | 0 ps | - | open: the flat run lacks the lanes' crossing bounds |
+| Scan shift through every chain | 0 failing | 0 of 4 | 0 of 20 |
 | word_rate_pct | at least 100 | 100 | 100 |
 | burst_rate_pct | at least 50 | 50 | 50 |
 | lane_latency_cycles | at most 4 | 4 | 4 |
-| Hold-buffer share and hold at TT (own scripts) | | 7.93%, TT open | open |
 
 ## Status
 
-- Closed: specification, interface and review table; Python reference model
-  with eight cases; full RTL of both levels at R = 2; testbench with ten
-  runs (eight pass, two listed in signoff/pending); constraints of both levels
-  and modes; the lane's flow to a routed, DRC-clean GDS; the top's flow
-  through placement; the project's own measurement scripts.
-- Open: the two bench misses in signoff/pending (audit labels after a core
-  reset, counters and bins from a random start); mutants and gate
-  simulation, which stop because the bench fails on the RTL as Yosys reads
-  it; the [[crossing]] lists; the top's clock tree, routing, GDS and
-  sign-off; flat timing; sign-off IR drop (1.15% estimated at placement
-  against the 2.0% share). The RTL is not frozen.
-- Sizes: the first synthesis gave 22,077 cells a lane and 42,966 at the top,
-  about 131,000 in all against the 102,000 planned; the specification
-  records the correction and its reason.
+- Closed: specification, interface and review table; Python reference
+  model; full RTL of both levels at R = 2; testbench with eleven runs
+  (coverage 99.5% of lines and 98.9% of branches at the top before the
+  eleventh run was added); constraints of both levels and modes; both
+  levels through clock tree, routing and GDS by make; a full sign-off run of
+  each; the project's own checks (runs/checks).
+- Lane: SIGNOFF OPEN. Layout, timing, crossings, power, IR drop, DRC, LVS,
+  equivalence, coverage and mutants pass. Open: gatesim (run on the bench
+  before its time-0 fix), rtl (1,820 registers behind the clock gates and
+  their loads unpaired; cause not found) and the record row.
+- Top: SIGNOFF FAIL on the items listed in signoff/pending: setup on 18
+  serdes outputs (-11.4 ps) and one SRAM data pin (-2.5 ps), 26 slew
+  misses at SS, the record merge's clock pins (slew, port skew), and the
+  lane abstract, which changed after the top was laid out. Own checks:
+  core_clk skew 126.8 ps and hold buffers 14.4% miss; flat timing is not
+  yet meaningful.
+- Function: run test=workload +seed=6 fails on the RTL, because the log
+  writer loses records when all four lane buffers are full. It stays in the
+  bench as a listed miss, and with it mutants and coverage are not drawn.
+- The RTL is not frozen. The log writer needs a fix, and the top a rebuild
+  against the final lane.
 
 ## Layout of the repository
 
@@ -79,13 +89,23 @@ target that no run has measured yet.
 The project needs the machine's `signoff` command (version 1.6d), which is
 the sign-off of every level, together with OpenROAD and OpenROAD-flow-scripts
 (platform asap7 in $FLOW_HOME), Yosys with read_slang, Verilator, Icarus
-Verilog, KLayout and Python 3.
+Verilog, KLayout (with its Python module in $PYTHON_EXE) and Python 3.
+
+## Building
+
+    make signoff
+
+builds the lane to GDS, writes its views from the routed database (one
+session a corner), builds the top to GDS, runs `signoff run` on both levels
+and runs the project's own checks (`make checks`). Single stages are
+`make synth|floorplan|place|cts|grt|route|final|gds LEVEL=einj_lane` (or
+einj_top).
 
 ## Test command
 
     make ci
 
-This runs `signoff run --only lock,design,bench` on both levels, the flow of
-einj_lane through global placement with its checks, `signoff run --early` on
-both levels, and the floorplan check. `.ci/run` installs what it needs and
-calls it.
+This runs `signoff run --only lock,design,bench,coverage` on both levels, the
+flow of einj_lane through global placement with its checks, `signoff run
+--early` on both levels, and the floorplan check. `.ci/run` installs what it
+needs and calls it.
