@@ -20,8 +20,10 @@ ci-lane:
 	signoff run signoff/einj_lane.toml --early build/einj_lane/placed.odb --out build/signoff/ci_lane_early
 
 # Top level from its synthesized netlist, with the lane as a black box
-# described by the placed lane's views
+# described by the placed lane's views, since CI stops at placement
+CI_LANE_VIEWS = LANE_SOURCE=build/einj_lane/placed.odb LANE_SPEF= LANE_TREE=0
+
 ci-top: ci-lane
-	$(MAKE) --no-print-directory lane-views LANE_SOURCE=build/einj_lane/placed.odb LANE_SPEF= LANE_TREE=0
-	$(MAKE) --no-print-directory synth LEVEL=einj_top
+	$(MAKE) --no-print-directory lane-views $(CI_LANE_VIEWS)
+	$(MAKE) --no-print-directory synth LEVEL=einj_top $(CI_LANE_VIEWS)
 	signoff run signoff/einj_top.toml --early build/einj_top/synth.v --out build/signoff/ci_top_early
