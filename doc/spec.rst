@@ -989,9 +989,12 @@ test=cases                The model's cases on lane 0, every serdes word and the
                           counts in the log headers and the counters.
 test=markers              Errors on both sides of the mark at positions 0 to 8 with
                           codeword totals of 15 and 16, a missing, an early and a
-                          renumbered marker.
+                          renumbered marker, audits until a corrected codeword B is
+                          judged, and the log frozen on an uncorrectable codeword.
 test=counters             Register map, snapshots under traffic, truncation, clears,
-                          writes to read-only registers, seed and state writes.
+                          writes to read-only registers, seed and state writes, and
+                          a clean and a 16-symbol audit before the audit counters
+                          are cleared.
 test=engine               Table reads and rewrites during traffic, an engine held full
                           by a stopped lane, starved events, an enable toggled
                           mid-pair.
@@ -1005,6 +1008,8 @@ test=resets               Each reset alone in mid-traffic at a random phase, acc
 test=resets,case=sweep    Each reset edge swept over a transfer between clocks.
 test=resets,case=random   Every reset at its minimum length, together and alone, from
                           a random start state.
+test=workload,seed=6      The workload with the bench's sixth random seed, whose
+                          traffic fills all four lane buffers of the log writer.
 ========================= =================================================================
 
 The workload's figures are held to their goals by sign-off: word_rate_pct
