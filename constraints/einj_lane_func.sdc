@@ -67,11 +67,17 @@ set_load 5.0 [get_ports scan_out*]
 # edge column BUFx4 and the wire to this pin, 35 ps at SS with derate, so
 # the outside delays here are 425 + 35 = 460 ps and 470 + 35 = 505 ps. The
 # minimum values take no credit for that buffer.
+#
+# The serdes budget counts from the lane_clk pin, not from the registers'
+# mean arrival. The top has no lane_clk register of its own, so it times
+# ser_data from its clock port, and this partition's tree (about 280 ps at
+# SS) lies inside that arc. Counted from the pin, the tree's delay also
+# meets the 30 ps hold requirement with no delay cell on the outputs.
 set lane_outside [at_mean_arrival lane_clk]
 set_input_delay  {*}$lane_outside -max 460 $lane_inputs
 set_input_delay  {*}$lane_outside -min 40  $lane_inputs
-set_output_delay {*}$lane_outside -max 505 $lane_outputs
-set_output_delay {*}$lane_outside -min -30 $lane_outputs
+set_output_delay -clock lane_clk  -max 505 $lane_outputs
+set_output_delay -clock lane_clk  -min -30 $lane_outputs
 
 # ----------------------------------------------------------------------------
 # core_clk interface

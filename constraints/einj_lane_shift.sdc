@@ -61,12 +61,13 @@ set_load 5.0 [get_ports scan_out*]
 # The top's budgets at its pins (input 425 ps, output 470 ps) include its
 # edge column BUFx4 and the wire to this pin, 35 ps at SS with derate, so
 # the outside delays here are 425 + 35 = 460 ps and 470 + 35 = 505 ps. The
-# minimum values take no credit for that buffer.
+# minimum values take no credit for that buffer. As in the functional
+# mode, the serdes budget counts from the lane_clk pin.
 set lane_outside [at_mean_arrival lane_clk]
 set_input_delay  {*}$lane_outside -max 460 $lane_inputs
 set_input_delay  {*}$lane_outside -min 40  $lane_inputs
-set_output_delay {*}$lane_outside -max 505 $lane_outputs
-set_output_delay {*}$lane_outside -min -30 $lane_outputs
+set_output_delay -clock lane_clk  -max 505 $lane_outputs
+set_output_delay -clock lane_clk  -min -30 $lane_outputs
 
 # ----------------------------------------------------------------------------
 # core_clk interface

@@ -222,9 +222,9 @@ cases given in the following table.
        encoder inputs need hold delay.
      - serious
      - Port budgets are counted from the mean clock arrival at the port
-       registers, and the encoder and serdes are timed to that reference
-       (integration notes). Hold at the encoder inputs is timed at FF with
-       that reference.
+       registers. At the top no register is clocked by a lane clock, so the
+       encoder and serdes budgets count from the pin there (DR-P1, DR-P4),
+       and the partition's tree is kept near 280 ps at SS.
      - sign-off timing (port budgets, port skew) at SS and FF
    * - DR-R2
      - A core reset alone gated the event FIFO's valid low asynchronously in
@@ -280,8 +280,7 @@ the following table.
        up to 163 ps after the top's tree.
      - serious
      - The top's hold repair may use the delay cells and pads each encoder
-       input in the edge column. The serdes outputs gain the same latency
-       and keep 300 ps of setup margin.
+       input in the edge column.
      - sign-off hold of the top at FF; flat timing
    * - DR-P2
      - The synthesis front end sign-extended a part-select of a signed vector
@@ -297,3 +296,14 @@ the following table.
      - serious
      - scan_en is connected to both.
      - test=resets +case=random; gatesim from random starts
+   * - DR-P4
+     - The top times the serdes outputs from the lane clock pin, with the
+       partition's tree inside the view's arc. The partition counted its
+       serdes budget from the mean arrival, where 300 ps were left and its
+       hold repair put two delay cells on each output, and the top missed
+       setup by 11 ps on 18 outputs.
+     - serious
+     - The partition's serdes budget counts from its lane_clk pin, as the
+       top's does. The tree then covers the serdes hold, and the partition's
+       repair sees the top's setup requirement.
+     - sign-off setup of both levels at SS (ser_data, serN_data)

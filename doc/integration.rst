@@ -63,35 +63,34 @@ which domains are in reset.
 4 Port Timing
 =============
 
-Every port budget counts from the mean arrival of its clock at the block's
-port registers, not from the clock pin. The tester's encoder and serdes are
-therefore timed to lane_clkN as it arrives at those registers. That arrival
-is L_N after the lane_clkN edge at the pin, where L_N is the top's tree to
-u_laneN plus the partition's own insertion to its port registers, at most
-600 ps in all. The project's clock tree script, run on the flat hierarchy,
-reports the insertion of each lane clock at the corner that it is given, and
-the partition's sign-off run reports the partition's own part
-(clock_latency_ns).
+The encoder and serdes budgets count from the lane_clkN edge at the chip's
+pin. The top has no lane_clkN register of its own, and each partition's tree
+lies inside its timing views, so the partition's insertion is part of every
+encoder and serdes path. The APB budgets count from the mean arrival of pclk
+at the APB registers, L_P after the pclk edge at the pin. The project's clock
+tree script, run on the flat hierarchy, reports the insertion of each clock
+at the corner that it is given.
 
 The windows in which each port group may change are given in the following
-table, counted from a clock edge at the block's pin. L_P is the mean arrival
-of pclk at the APB registers.
+table, counted from a clock edge at the block's pin.
 
 ============ ========================== ==========================================
 Ports        May change                 Meaning
 ============ ========================== ==========================================
-encN_*       L_N + 40 to L_N + 425 ps   stable from 516 ps before to 40 ps after
-                                        the next edge, both delayed by L_N
-serN_data    L_N + 30 to L_N + 471 ps   stable from 470 ps before to 30 ps after
-                                        the next edge, both delayed by L_N
+encN_*       40 to 425 ps               stable from 516 ps before to 40 ps after
+                                        the next edge
+serN_data    30 to 471 ps               stable from 470 ps before to 30 ps after
+                                        the next edge
 apb inputs   L_P to L_P + 2,500 ps
 apb outputs  L_P to L_P + 3,000 ps
 ============ ========================== ==========================================
 
 Inputs are timed with a BUFx4 driver and outputs with a 10 fF load. The
 block's SDCs take the reference with at_mean_arrival, from the sign-off
-command's sdc.tcl. Timing the block with another tool needs that file, or
-the same delays given with -reference_pin on a port register's clock pin.
+command's sdc.tcl. It finds no register on a lane clock at the top, so those
+delays count from the clock source. Timing the block with another tool needs
+that file, or the APB delays given with -reference_pin on an APB register's
+clock pin.
 
 5 Scan
 ======

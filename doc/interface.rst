@@ -10,7 +10,8 @@ Gallegos-EINJ Interface
 ===========
 
 The ports of einj_top are given in the following table. N is the lane, 0 to 3.
-Port delays are counted from the mean clock arrival at the port registers.
+Encoder and serdes port delays are counted from the lane_clkN edge at its pin,
+and APB port delays from the mean arrival of pclk at the APB registers.
 
 ====================== ===== ====== ========== ===== ==========================================
 Port                   Dir   Width  Clock      Edge  Meaning

@@ -802,7 +802,10 @@ also met at TT and FF. The SRAMs have only a typical view, so their cell
 delays get 10% derate and the budgets take their setup and hold 10% larger.
 Port budgets count from the mean clock arrival at the port registers, as the
 SDCs do with at_mean_arrival. The derivations take every port register to be
-clocked within 30 ps of that mean.
+clocked within 30 ps of that mean. The top has no lane_clkN register of its
+own, and the partition's tree lies inside the arcs of its timing views, so
+the top's encoder and serdes budgets count from the lane_clkN pin. The
+partition's serdes budget counts from its lane_clk pin to match.
 
 7.1 Chain table loop
 --------------------
@@ -844,13 +847,19 @@ apb_*     output        2,000 ps          0                            2,850 ps
 ========= ============= ================= ======== =================== ==============
 
 The room left is the period less the uncertainty and the maximum delay (for
-example 941 - 30 - 425 = 486 ps). At the encoder inputs the 40 ps minimum
-covers the 10 ps hold uncertainty and a port register clocked up to 30 ps
-after the mean, so they need no hold delay. At the serdes outputs the data
-must not change until 30 ps (the serdes hold) plus 10 ps after the mean
-arrival, which is 70 ps after a port register clocked 30 ps early. A register
-and its port buffer give about 40 ps at FF, so each of the 100 output bits of
-a partition needs about 30 ps of hold delay inside it (estimate).
+example 941 - 30 - 425 = 486 ps). The serdes paths are counted from the
+lane_clk pin at both levels. The partition's 406 ps therefore hold its tree
+(about 280 ps at SS), a port register and its port buffer, and the top's
+441 ps add the clock pin's input and the edge column buffer. Counted from the
+pin, the tree alone covers the 30 ps serdes hold (the data changes about
+180 ps after the pin edge at FF), so the outputs need no hold delay.
+
+The encoder inputs count from the pin at the top and from the mean arrival
+in the partition. Their 40 ps minimum covers the 10 ps hold uncertainty and
+a port register clocked up to 30 ps after the mean, so the partition needs no
+hold delay. At the top the same registers are clocked about 150 ps after the
+pin at FF, and the top pads each encoder input with delay cells in its edge
+column (about 120 ps at FF).
 
 7.4 Core interface
 ------------------

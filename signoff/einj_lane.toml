@@ -54,6 +54,7 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "ser_data*"
 output_ns = [-0.030, 0.505]
+against = "pin"
 load_ff = 1.5
 
 [[timing.port]]
