@@ -60,7 +60,9 @@ FORCE:
 # ----------------------------------------------------------------------------
 synth: $(WORK)/synth.odb
 
-$(WORK)/synth.odb: $(RTL) $(WORK)/synth.settings
+SYNTH_SCRIPTS = $(wildcard flow/$(LEVEL)/synth_canonicalize.tcl)
+
+$(WORK)/synth.odb: $(RTL) $(WORK)/synth.settings $(SYNTH_SCRIPTS)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(RESULTS)/1_2_yosys.v $(WORK)/synth.v

@@ -42,19 +42,21 @@ export SYNTH_ARGS         = -noabc -nofsm
 export ABC_AREA           = 0
 export ADDER_MAP_FILE     =
 
+# Register arrays are split and every flop is kept before synthesis, so
+# that each RTL register has a flop of its own name for the RTL check.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/einj_lane/synth_canonicalize.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline for 62% at sign-off, from the synthesis of 22,077 cells:
-#   synthesized cells                   2,977 um2
-#   scan swap, 4,489 flops x 0.0729       327
-#   tree and repair, 7%                   208
-#   hold buffers, 8%                      238
-#   final                               3,750 um2 / 0.62 = 6,048 um2 of core
-# The strip is 200.016 um wide (3,704 sites), so the core takes 112 rows
-# (30.24 um, 6,048 um2). The die adds 1.08 um all round for the pins.
-export DIE_AREA  = 0 0 202.176 32.40
-export CORE_AREA = 1.08 1.08 201.096 31.32
+# Outline for 62% at sign-off, from the cell area of the routed lane at
+# the previous outline (3,649.4 um2, tree, scan and hold buffers included):
+#   3,649.4 um2 / 0.62                   5,886 um2 of core
+# The core keeps its 112 rows (30.24 um), so it is 194.832 um wide (3,608
+# sites, the die on the 0.432 um grid of the top's strips), or 5,891.7 um2.
+# The die adds 1.08 um all round for the pins: 196.992 x 32.40 um.
+export DIE_AREA  = 0 0 196.992 32.40
+export CORE_AREA = 1.08 1.08 195.912 31.32
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
