@@ -387,6 +387,18 @@ and only retired entries are visible. Entry 0 is the newest. While the log
 runs, every retirement moves the entries by one, so software freezes the log
 before it reads it.
 
+Kept records wait in a buffer of 16 record words in each lane. Each core
+cycle, the compactor moves up to four records from the oldest words of two
+lanes into the row builders, which pause for a cycle at a row boundary and
+take no records of a half while it is flushed. Single-record words from four
+lanes at the rate of section 2.6 (2.13 words per core cycle) outrun the
+compactor, so the backlog is bounded by the window alone. A codeword takes its
+17 records and about 4 more that arrive in the two cycles by which its count
+lags, and the backlog peaks at one and a half pairs (63 words, or 16 a lane)
+when a pair enters while the older one still drains. A word that finds its
+buffer full is lost and marks its codewords truncated, and its records do not
+count toward the 17.
+
 Logging freezes when software sets the freeze bit, or, with
 freeze-on-uncorrectable set, when a pair with an uncorrectable codeword
 retires. The freezing pair's entry is written, and no row of a later pair is

@@ -310,7 +310,9 @@ module einj_log
   // ==========================================================================
 
   // The words of two lanes are offered per cycle. The lanes are chosen a
-  // cycle ahead, round robin, from the lanes holding records.
+  // cycle ahead, round robin, from the lanes holding records. The pointer
+  // moves past the first lane only, so a lane that the compactor passed over
+  // in the second place comes first in the next cycle.
   logic [1:0]            pick_valid;
   logic [1:0][1:0]       pick;
   logic [1:0]            next_valid;
@@ -338,9 +340,7 @@ module einj_log
     end else begin
       pick_valid <= next_valid;
       pick       <= next_pick;
-      if (next_valid[1]) begin
-        pointer <= next_pick[1] + 2'd1;
-      end else if (next_valid[0]) begin
+      if (next_valid[0]) begin
         pointer <= next_pick[0] + 2'd1;
       end
     end

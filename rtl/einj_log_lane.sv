@@ -82,27 +82,30 @@ module einj_log_lane
   // Buffer
   // ==========================================================================
 
-  // Three words are held in a circular buffer, because words can arrive in
-  // consecutive cycles while records wait for a builder. The oldest word is
-  // offered whole and leaves as soon as its last record is taken, so a word
-  // holds records exactly while it is in the buffer.
-  localparam int DEPTH = 3;
+  // Words are held in a circular buffer, because words arrive faster than
+  // the compactor can take them. The oldest word is offered whole and leaves
+  // as soon as its last record is taken, so a word holds records exactly
+  // while it is in the buffer. Sixteen words hold a lane's share of one and
+  // a half pairs of single-record words, where the backlog peaks.
+  localparam int DEPTH = 16;
+  localparam int INDEX = $clog2(DEPTH);
 
   logic [DEPTH-1:0][W-1:0]       entry_pending;
   logic [DEPTH-1:0][W-1:0][17:0] entry_data;
   logic [DEPTH-1:0][W-1:0]       entry_cw;
   logic [DEPTH-1:0][W-1:0]       entry_half;
-  logic [1:0]                    read_index;
-  logic [1:0]                    write_index;
+  logic [INDEX-1:0]              read_index;
+  logic [INDEX-1:0]              write_index;
   logic                          arriving;
   logic                          push;
   logic                          pop;
   logic                          overflow;
+  logic [W-1:0]                  stored;
   logic [W-1:0]                  take_mask;
   logic                          emptied;
 
-  function automatic logic [1:0] next_index(input logic [1:0] index);
-    next_index = (index == 2'(DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  function automatic logic [INDEX-1:0] next_index(input logic [INDEX-1:0] index);
+    next_index = (index == INDEX'(DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
   // The records chosen from the offered word leave it when the presentation
@@ -113,6 +116,7 @@ module einj_log_lane
   assign push      = arriving & (entry_pending[write_index] == '0);
   assign pop       = (entry_pending[read_index] != '0) & picked & load & emptied;
   assign overflow  = arriving & ~push;
+  assign stored    = push ? kept : '0;
 
   always_ff @(posedge clk) begin
     if (rst || !running) begin
@@ -132,9 +136,9 @@ module einj_log_lane
     for (int e = 0; e < DEPTH; e++) begin
       if (rst || !running) begin
         entry_pending[e] <= '0;
-      end else if (push && write_index == 2'(e)) begin
+      end else if (push && write_index == INDEX'(e)) begin
         entry_pending[e] <= kept;
-      end else if (read_index == 2'(e)) begin
+      end else if (read_index == INDEX'(e)) begin
         entry_pending[e] <= entry_pending[e] & ~take_mask;
       end
     end
@@ -150,7 +154,7 @@ module einj_log_lane
 
     einj_icg u_icg (
       .clk         (clk),
-      .enable      (push && write_index == 2'(e)),
+      .enable      (push && write_index == INDEX'(e)),
       .test_enable (scan_en),
       .gclk        (gated_clk)
     );
@@ -188,11 +192,13 @@ module einj_log_lane
     end
   end
 
+  // Only stored records count toward the limit, because a word lost to a
+  // full buffer must not use up the places of records still to come.
   always_comb begin
     kept_count = '0;
     for (int i = 0; i < W; i++) begin
       for (int k = 0; k < 4; k++) begin
-        if (kept[i] && {half[i], cw[i]} == 2'(k)) begin
+        if (stored[i] && {half[i], cw[i]} == 2'(k)) begin
           kept_count[k] = kept_count[k] + 1'b1;
         end
       end
