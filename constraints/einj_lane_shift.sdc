@@ -107,6 +107,20 @@ set_max_delay 500 -ignore_clock_latency -from $raw_resets
 # No removal check: the synchronizer releases the reset in its own clock
 set_false_path -hold -from $raw_resets
 
+# ============================================================================
+# Exceptions inside the partition
+# ============================================================================
+# The chip's flat timing reads the rest of this file alone in every lane copy,
+# with that copy as the current instance and lane_clock and core_clock set to
+# the top's clocks at its pins. Below this title, cells are found relative to
+# the current instance, clocks are named through these two variables and no
+# port is named. The raw resets stay above it, because flat their paths start
+# at the chip's reset pins, which the top's own exception bounds.
+if {![info exists lane_clock]} {
+    set lane_clock lane_clk
+    set core_clock core_clk
+}
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -120,57 +134,65 @@ set port_answer   [get_cells -hierarchical *.lane_rdata_q*]
 
 # First synchronizer stages by the clock that samples them. Pointers are
 # found at their synchronizers, because synthesis merges the top Gray bit
-# with the top bit of the binary count.
-foreach clock {lane_clk core_clk} {
-    set pointer_stages($clock) {}
-    set level_stages($clock) {}
+# with the top bit of the binary count. all_registers searches the whole
+# design, so only the stages below the current instance are kept.
+set first_stages {}
+foreach pin [get_pins -hierarchical *.sync_stage1*/D] {
+    dict set first_stages [get_full_name $pin] 1
+}
+foreach {side clock} [list lane $lane_clock core $core_clock] {
+    set pointer_stages($side) {}
+    set level_stages($side) {}
     foreach pin [all_registers -clock $clock -data_pins] {
         set name [get_full_name $pin]
+        if {![dict exists $first_stages $name]} {
+            continue
+        }
         if {[string match *gray_sync.sync_stage1*/D $name]} {
-            lappend pointer_stages($clock) $pin
-        } elseif {[string match *.sync_stage1*/D $name]} {
-            lappend level_stages($clock) $pin
+            lappend pointer_stages($side) $pin
+        } else {
+            lappend level_stages($side) $pin
         }
     }
 }
 
 # Gray pointers into lane_clk (event write, record read): 500 ps keeps the
 # pointer skew within one lane cycle
-set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to $pointer_stages(lane_clk)
+set_max_delay 500 -ignore_clock_latency -from [get_clocks $core_clock] -to $pointer_stages(lane)
 # Gray pointers into lane_clk: sampled at no fixed phase
-set_false_path -hold -from [get_clocks core_clk] -to $pointer_stages(lane_clk)
+set_false_path -hold -from [get_clocks $core_clock] -to $pointer_stages(lane)
 
 # Gray pointers into core_clk (event read, record write): 500 ps as above
-set_max_delay 500 -ignore_clock_latency -from [get_clocks lane_clk] -to $pointer_stages(core_clk)
+set_max_delay 500 -ignore_clock_latency -from [get_clocks $lane_clock] -to $pointer_stages(core)
 # Gray pointers into core_clk: sampled at no fixed phase
-set_false_path -hold -from [get_clocks lane_clk] -to $pointer_stages(core_clk)
+set_false_path -hold -from [get_clocks $lane_clock] -to $pointer_stages(core)
 
 # Levels into lane_clk (FIFO reset exchange, configuration, port request)
-set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $level_stages(lane_clk)
+set_max_delay 800 -ignore_clock_latency -from [get_clocks $core_clock] -to $level_stages(lane)
 # Levels into lane_clk: sampled at no fixed phase
-set_false_path -hold -from [get_clocks core_clk] -to $level_stages(lane_clk)
+set_false_path -hold -from [get_clocks $core_clock] -to $level_stages(lane)
 
 # Levels into core_clk (FIFO reset exchange, port acknowledge, lane reset state)
-set_max_delay 800 -ignore_clock_latency -from [get_clocks lane_clk] -to $level_stages(core_clk)
+set_max_delay 800 -ignore_clock_latency -from [get_clocks $lane_clock] -to $level_stages(core)
 # Levels into core_clk: sampled at no fixed phase
-set_false_path -hold -from [get_clocks lane_clk] -to $level_stages(core_clk)
+set_false_path -hold -from [get_clocks $lane_clock] -to $level_stages(core)
 
 # Event FIFO words: read in lane_clk after their pointer has crossed
-set_max_delay 800 -ignore_clock_latency -from $event_words -to [get_clocks lane_clk]
+set_max_delay 800 -ignore_clock_latency -from $event_words -to [get_clocks $lane_clock]
 # Event FIFO words: held while they are read
-set_false_path -hold -from $event_words -to [get_clocks lane_clk]
+set_false_path -hold -from $event_words -to [get_clocks $lane_clock]
 
 # Record FIFO words: read in core_clk after their pointer has crossed
-set_max_delay 800 -ignore_clock_latency -from $record_words -to [get_clocks core_clk]
+set_max_delay 800 -ignore_clock_latency -from $record_words -to [get_clocks $core_clock]
 # Record FIFO words: held while they are read
-set_false_path -hold -from $record_words -to [get_clocks core_clk]
+set_false_path -hold -from $record_words -to [get_clocks $core_clock]
 
 # Register port address and write: taken in lane_clk after the request has crossed
-set_max_delay 800 -ignore_clock_latency -from $port_request -to [get_clocks lane_clk]
+set_max_delay 800 -ignore_clock_latency -from $port_request -to [get_clocks $lane_clock]
 # Register port address and write: held while the request is up
-set_false_path -hold -from $port_request -to [get_clocks lane_clk]
+set_false_path -hold -from $port_request -to [get_clocks $lane_clock]
 
 # Register port read data: taken in core_clk after the acknowledge has crossed
-set_max_delay 800 -ignore_clock_latency -from $port_answer -to [get_clocks core_clk]
+set_max_delay 800 -ignore_clock_latency -from $port_answer -to [get_clocks $core_clock]
 # Register port read data: held while the acknowledge is up
-set_false_path -hold -from $port_answer -to [get_clocks core_clk]
+set_false_path -hold -from $port_answer -to [get_clocks $core_clock]

@@ -19,6 +19,7 @@ FLAT_BLOCK  ?= einj_lane
 LANE_SDC    ?= constraints/einj_lane_func.sdc
 TOP_SDC     ?= constraints/einj_top_func.sdc
 FLAT_MODES  ?= func=constraints/einj_top_func.sdc shift=constraints/einj_top_shift.sdc
+LANE_MODES  ?= func=constraints/einj_lane_func.sdc shift=constraints/einj_lane_shift.sdc
 
 SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
@@ -103,7 +104,7 @@ check-gray-skew:
 check-flat-timing:
 	$(call check_run,flat_timing,$(PYTHON) scripts/flat_timing.py --top-dir $(TOP_OUT) \
 	    --block-dir $(LANE_OUT) --block $(FLAT_BLOCK) --top $(FLAT_TOP) $(addprefix --mode ,$(FLAT_MODES)) \
-	    --work $(CHECKS_WORK)/flat_timing)
+	    $(addprefix --block-mode ,$(LANE_MODES)) --work $(CHECKS_WORK)/flat_timing)
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -171,7 +172,8 @@ selftest-tree:
 	$(call expect_fail,gray_skew,CHECK_DB=$(BAD)/bad_tree.odb CHECK_SDC=$(LANE_SDC) \
 	    $(OPENROAD) scripts/gray_skew.tcl,gray_skew_ps)
 
-# Setup uncertainty of 2 ns on every clock
+# Setup uncertainty of 2 ns on every clock, then a lane SDC whose event FIFO
+# words match nothing in the copies
 selftest-flat:
 	@mkdir -p $(BAD)
 	printf 'source $(TOP_SDC)\nset_clock_uncertainty -setup 2000 [all_clocks]\n' \
@@ -179,3 +181,8 @@ selftest-flat:
 	$(call expect_fail,flat_timing,$(PYTHON) scripts/flat_timing.py --top-dir $(TOP_OUT) \
 	    --block-dir $(LANE_OUT) --block $(FLAT_BLOCK) --top $(FLAT_TOP) \
 	    --mode func=$(BAD)/slow.sdc --work $(BAD)/flat_timing,flat_setup_wns_ns)
+	sed 's/u_event_fifo\.g_row/u_missing_fifo.g_row/' $(LANE_SDC) > $(BAD)/lane_missing.sdc
+	$(call expect_fail,flat_exceptions,$(PYTHON) scripts/flat_timing.py --top-dir $(TOP_OUT) \
+	    --block-dir $(LANE_OUT) --block $(FLAT_BLOCK) --top $(FLAT_TOP) --corners TT \
+	    --mode func=$(TOP_SDC) --block-mode func=$(BAD)/lane_missing.sdc \
+	    --work $(BAD)/flat_exceptions,func TT: lane exceptions)

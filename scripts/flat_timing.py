@@ -22,6 +22,8 @@ parser.add_argument("--block", default="einj_lane")
 parser.add_argument("--top", default="einj_top")
 parser.add_argument("--mode", action="append", default=[],
                     help="NAME=SDC, default func and shift of the top")
+parser.add_argument("--block-mode", action="append", default=[],
+                    help="NAME=SDC, default the block's SDC of each mode")
 parser.add_argument("--corners", default="SS TT FF")
 parser.add_argument("--extra-libs", default=" ".join(
     os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM", name)
@@ -34,9 +36,12 @@ modes = dict(entry.split("=", 1) for entry in args.mode) or {
     "func": f"constraints/{args.top}_func.sdc",
     "shift": f"constraints/{args.top}_shift.sdc",
 }
+block_modes = dict(entry.split("=", 1) for entry in args.block_mode)
+for mode in modes:
+    block_modes.setdefault(mode, f"constraints/{args.block}_{mode}.sdc")
 corners = args.corners.split()
 checklib.need_tools(NAME, "sta")
-checklib.need_files(NAME, *modes.values())
+checklib.need_files(NAME, *modes.values(), *(block_modes[mode] for mode in modes))
 os.makedirs(args.work, exist_ok=True)
 script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 
@@ -47,7 +52,8 @@ def session(mode, corner):
     environment.pop("FLOW_SCAN_EN_FREE", None)
     environment.update(FLAT_TOP_DIR=args.top_dir, FLAT_BLOCK_DIR=args.block_dir,
                        FLAT_BLOCK_MASTER=args.block, FLAT_TOP=args.top, FLAT_MODE=mode,
-                       CHECK_CORNER=corner, CHECK_SDC=modes[mode], CHECK_EXTRA_LIBS=args.extra_libs)
+                       CHECK_CORNER=corner, CHECK_SDC=modes[mode], FLAT_BLOCK_SDC=block_modes[mode],
+                       CHECK_EXTRA_LIBS=args.extra_libs)
     log_path = os.path.join(args.work, f"{mode}_{corner}.log")
     with open(log_path, "w") as log:
         result = subprocess.run(["sta", "-no_splash", "-exit", script], stdout=log,
@@ -59,6 +65,7 @@ def session(mode, corner):
 
 runs = [(mode, corner) for mode in modes for corner in corners]
 slacks = {}
+worst = {}
 with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
     for mode, corner, code, text, log_path in pool.map(lambda run: session(*run), runs):
         failure = re.search(r"^FAIL \S+: (.*)$", text, re.M)
@@ -68,11 +75,15 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         if code != 0 or not found:
             checklib.fail(NAME, f"{mode} {corner} ended without slack, see {log_path}")
         slacks[(mode, corner)] = (float(found.group(1)), float(found.group(2)))
+        worst[(mode, corner)] = re.findall(rf"^WORST {mode} {corner} (setup|hold) (.*)$", text, re.M)
 
 # Table and figures
 print(f"{NAME}: {'mode':8}{'corner':8}{'setup ns':>10}{'hold ns':>10}")
 for (mode, corner), (setup, hold) in slacks.items():
     print(f"{NAME}: {mode:8}{corner:8}{setup:10.3f}{hold:10.3f}")
+for (mode, corner), paths in worst.items():
+    for kind, path in paths:
+        print(f"{NAME}: worst {kind} in {mode} at {corner}: {path}")
 
 setup_wns = min(setup for setup, hold in slacks.values())
 hold_wns = min(hold for setup, hold in slacks.values())
