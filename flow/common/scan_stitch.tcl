@@ -68,7 +68,18 @@ proc scan_order {flops} {
         lappend keyed [list $band $step $flop]
     }
     set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    return [lmap item $keyed {lindex $item 2}]
+
+    # Flops behind one clock gate stay together, in the same serpentine
+    # order, and the gates follow each other where their first flops do.
+    # The tree builder gives every gate a subtree of its own, so a link
+    # between two gates carries their skew and needed up to three hold
+    # cells, where a link inside one leaf needs one at most.
+    set groups [dict create]
+    foreach item $keyed {
+        set flop [lindex $item 2]
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    return [concat {*}[dict values $groups]]
 }
 
 # Stitch scan_in[i] to scan_out[i] for each i in chains. lockup is empty or

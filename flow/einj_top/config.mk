@@ -75,6 +75,10 @@ export POST_PDN_TCL       = $(FLOW_DIR)/einj_top/post_pdn.tcl
 export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 
+# Repair keeps slew 20% under the limit, as in the lane: a 108 um scan link
+# from a channel flop into the band reached 464 ps at SS once routed.
+export SLEW_MARGIN = 20
+
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/einj_top/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/einj_top/global_place_post.tcl
 
@@ -93,11 +97,18 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/einj_top/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/einj_top/cts_post.tcl
 export TOP_SDC                = $(SDC_FILE)
 
-# The hold margin covers the step from estimated to routed parasitics. A
-# trial run lost 41 ps on lane outputs into the record merge between the
-# tree and global routing, where repair could not mend them; the buffers
-# that 30 ps take stay near 2% of the cell area.
-export HOLD_SLACK_MARGIN = 30
+# The hold margin covers the step from estimated to routed parasitics. Most
+# hold paths are scan links, where a QN drives the next SI directly: with
+# the flops on one leaf they hold about 12 ps at FF without a delay cell, so
+# a larger margin buys a cell on nearly every link. On one placement,
+# hold cells after the tree took 12.9% of the cell area at 30 ps (with the
+# former SRAM clock hang), 9.8% at 15 ps and 7.8% at 10 ps.
+export HOLD_SLACK_MARGIN = 10
+
+# Setup is repaired to 15 ps, because the paths into the log SRAMs' data
+# pins carry their hold cells (an HB4 gives about 200 ps at SS) and lost
+# 27 ps between the tree and global routing in a trial.
+export SETUP_SLACK_MARGIN = 15
 
 # ----------------------------------------------------------------------------
 # Routing
