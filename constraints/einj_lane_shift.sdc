@@ -133,8 +133,8 @@ set port_request  [get_cells -hierarchical {*.port_addr_q* *.port_write_q*}]
 set port_answer   [get_cells -hierarchical *.lane_rdata_q*]
 
 # First synchronizer stages by the clock that samples them. Pointers are
-# found at their synchronizers, because synthesis merges the top Gray bit
-# with the top bit of the binary count. all_registers searches the whole
+# found at their synchronizers, so that the bound holds whichever register
+# drives them. all_registers searches the whole
 # design, so only the stages below the current instance are kept.
 set first_stages {}
 foreach pin [get_pins -hierarchical *.sync_stage1*/D] {

@@ -307,3 +307,13 @@ the following table.
        top's does. The tree then covers the serdes hold, and the partition's
        repair sees the top's setup requirement.
      - sign-off setup of both levels at SS (ser_data, serN_data)
+   * - DR-P5
+     - Scan chains stitched by location alone hopped between the subtrees of
+       different clock gates, whose skew took up to three hold cells a link,
+       and a 30 ps hold margin put a cell on nearly every link. Hold cells
+       reached 8.2% of the lane's cell area and 14.4% of the top's.
+     - serious
+     - Each chain keeps the flops of one clock gate together, and the top's
+       hold margin is 10 ps (a link on one leaf holds about 12 ps at FF).
+     - the hold-buffer share script at both levels; sign-off hold in the
+       shift mode at FF

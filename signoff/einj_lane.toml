@@ -175,14 +175,10 @@ from   = ["u_core_if.cfg_enable_q", "u_core_if.cfg_precode_q",
           "u_core_if.u_record_fifo.write_ack", "u_core_if.u_record_fifo.write_request"]
 reason = "static configuration levels and four-phase handshake levels, each into a two-flop synchronizer"
 
-# Synthesis merges the Gray pointer's top bit with the binary count's, so
-# that bit reaches the synchronizer from the binary register.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_if.u_record_fifo.write_gray", "u_core_if.u_record_fifo.write_bin[3]",
-          "u_core_if.u_record_fifo.read_gray", "u_core_if.u_record_fifo.read_bin[3]",
-          "u_core_if.u_event_fifo.write_gray", "u_core_if.u_event_fifo.write_bin[4]",
-          "u_core_if.u_event_fifo.read_gray", "u_core_if.u_event_fifo.read_bin[4]"]
+from   = ["u_core_if.u_record_fifo.write_gray", "u_core_if.u_record_fifo.read_gray",
+          "u_core_if.u_event_fifo.write_gray", "u_core_if.u_event_fifo.read_gray"]
 gated_by = ["u_core_if.u_record_fifo.write_held", "u_core_if.u_record_fifo.read_held",
             "u_core_if.u_event_fifo.write_held", "u_core_if.u_event_fifo.read_held"]
 reason = "Gray-coded FIFO pointers into two-flop synchronizers, skew bounded by set_max_delay; the copy is cleared while its own side is held in the reset exchange"

@@ -70,16 +70,43 @@ proc scan_order {flops} {
     set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 
     # Flops behind one clock gate stay together, in the same serpentine
-    # order, and the gates follow each other where their first flops do.
-    # The tree builder gives every gate a subtree of its own, so a link
-    # between two gates carries their skew and needed up to three hold
+    # order. The tree builder gives every gate a subtree of its own, so a
+    # link between two gates carries their skew and needed up to three hold
     # cells, where a link inside one leaf needs one at most.
     set groups [dict create]
     foreach item $keyed {
         set flop [lindex $item 2]
         dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    return [concat {*}[dict values $groups]]
+
+    # Each next gate is the one with an end nearest the last flop, entered
+    # at that end, so that no link crosses the block between two gates (an
+    # 86 um link reached 331 ps of slew at SS).
+    set first [lindex [dict keys $groups] 0]
+    set order [dict get $groups $first]
+    dict unset groups $first
+    while {[dict size $groups] > 0} {
+        set here [[lindex $order end] getLocation]
+        set best ""
+        set best_distance 0
+        dict for {gate flops} $groups {
+            foreach end {0 end} {
+                set distance [scan_distance $here [[lindex $flops $end] getLocation]]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [list $gate $end]
+                    set best_distance $distance
+                }
+            }
+        }
+        lassign $best gate end
+        set flops [dict get $groups $gate]
+        if {$end eq "end"} {
+            set flops [lreverse $flops]
+        }
+        lappend order {*}$flops
+        dict unset groups $gate
+    }
+    return $order
 }
 
 # Stitch scan_in[i] to scan_out[i] for each i in chains. lockup is empty or
