@@ -102,7 +102,9 @@ set core_outside [at_mean_arrival core_clk]
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 4} {incr chain} {
-    lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+    if {$chain > 0} {
+        lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    }
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 foreach lane $lanes {
@@ -110,6 +112,11 @@ foreach lane $lanes {
 }
 set_input_delay  {*}$core_outside -max 500 $core_scan_in
 set_input_delay  {*}$core_outside -min 0   $core_scan_in
+
+# Chain 0 opens with the APB flops, so its input is timed to pclk. Against
+# core_clk it met a pclk edge 1,000 ps later, less both trees' difference.
+set_input_delay  {*}$apb_outside -max 500 [get_ports {scan_in[0]}]
+set_input_delay  {*}$apb_outside -min 0   [get_ports {scan_in[0]}]
 set_output_delay {*}$core_outside -max 200 $core_scan_out
 set_output_delay {*}$core_outside -min 0   $core_scan_out
 
