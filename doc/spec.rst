@@ -1012,20 +1012,24 @@ test=markers              Errors on both sides of the mark at positions 0 to 8 w
                           codeword totals of 15 and 16, a missing, an early and a
                           renumbered marker, audits until a corrected codeword B is
                           judged, and the log frozen on an uncorrectable codeword.
-test=counters             Register map, snapshots under traffic, truncation, clears,
-                          writes to read-only registers, seed and state writes, and
-                          a clean and a 16-symbol audit before the audit counters
-                          are cleared.
+test=counters             Register map, snapshots under traffic, truncation, the
+                          histograms and clears of every lane, writes to read-only
+                          registers, seed and state writes, and a clean and a
+                          16-symbol audit before the audit counters are cleared.
 test=engine               Table reads and rewrites during traffic, an engine held full
                           by a stopped lane, starved events, an enable toggled
                           mid-pair.
 test=skew                 Lane skews of 3 words and 7 pairs, a lane held in reset for
-                          20 pairs, removed and brought back.
+                          20 pairs, removed and brought back, then a clean lane 3
+                          pairs ahead while lane 0 has records in every lane cycle.
 test=log                  Lanes skewed by 0, 1, 2 and 4 pairs with freeze on the first
-                          uncorrectable codeword.
+                          uncorrectable codeword, audits, then one-UI bursts in every
+                          span of every lane for 12 pairs, with the log and the lane
+                          histograms judged after them.
 test=log,case=audit       Audits while the log wraps and a planted miscorrection.
 test=resets               Each reset alone in mid-traffic at a random phase, accesses
-                          while it is held, in flight and in the first cycle after.
+                          while it is held, in flight and in the first cycle after,
+                          and a one-cycle lane reset during a read with pclk at 40 ns.
 test=resets,case=sweep    Each reset edge swept over a transfer between clocks.
 test=resets,case=random   Every reset at its minimum length, together and alone, from
                           a random start state.

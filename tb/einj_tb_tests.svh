@@ -627,11 +627,13 @@
     expect_equal("CORE_STATUS retired", data[2], 1);
     expect_equal("CORE_STATUS skew_error", data[7:4], 0);
     for (int lane = 0; lane < LANES; lane++)
-      judge_lane_registers(lane, lane == 1, 1);
+      judge_lane_registers(lane, 1, 1);
 
     // Clears
-    lane_clear(1);
-    judge_lane_registers(1, 0, 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_clear(lane);
+      judge_lane_registers(lane, lane == 2, 1);
+    end
     write_register(REG_CLEAR, 32'h1);
     read_register(REG_SNAPSHOT, data);
     expect_equal("SNAPSHOT valid after clear", data[0], 0);
@@ -788,12 +790,13 @@
   // ==========================================================================
 
   task automatic test_skew();
-    int          delay [LANES];
-    logic [31:0] ctrl;
-    logic [31:0] data;
-    snapshot_t   shots [6];
-    int          newest;
-    int          visible;
+    int             delay [LANES];
+    logic [31:0]    ctrl;
+    logic [31:0]    data;
+    snapshot_t      shots [6];
+    int             newest;
+    int             visible;
+    planned_burst_t bursts[$];
 
     bring_up();
     for (int engine = 0; engine < LANES; engine++)
@@ -849,6 +852,37 @@
     take_snapshot(shots[5], 1, 4'hF);
     void'(judge_snapshots(shots[4], shots[5], 4'hF, "lane 2 back"));
     judge_counter_sums(shots[5], "skew");
+
+    // Lane 3 ahead and clean, lane 0 busy
+    // Lane 3's closes carry no records while their pairs are two or more
+    // ahead of the oldest open pair. Lane 0 has records in every lane cycle,
+    // so it writes a record word at the end of every span.
+    for (int lane = 0; lane < LANES; lane++)
+      models[lane].stop_markers();
+    reset_all(LANE_RESET_NS, CORE_RESET_NS, APB_RESET_NS);
+    pairs = new();
+    for (int lane = 0; lane < LANES; lane++)
+      models[lane].pairs = pairs;
+    bursts.delete();
+    bursts.push_back('{offset: 47, length: 4, sign: 0});
+    program_periodic(0, bursts, 100);
+    ctrl = 32'h0;
+    ctrl[3:0] = 4'hF;
+    ctrl[11:8] = 4'h1;
+    delay = '{82, 82, 82, 0};
+    start_exact(ctrl, 40, delay);
+    wait_pairs(12);
+    take_snapshot(shots[0], 0, 4'hF);
+    wait_pairs(8);
+    take_snapshot(shots[1], 1, 4'hF);
+    void'(judge_snapshots(shots[0], shots[1], 4'hF, "lane 3 ahead"));
+    judge_counter_sums(shots[1], "lane 3 ahead");
+    read_register(REG_CORE_STATUS, data);
+    expect_equal("skew_error with lane 3 ahead", data[7:4], 0);
+    ctrl[CTRL_LOG_FREEZE] = 1'b1;
+    write_ctrl(ctrl);
+    wait_pairs(1);
+    judge_log(4'hF, 8, 2, newest, visible);
   endtask
 
   // ==========================================================================
@@ -908,6 +942,46 @@
     ctrl[CTRL_FREEZE_ON_UNC] = 1'b0;
     write_ctrl(ctrl);
     test_audit(ctrl);
+    test_log_drain();
+  endtask
+
+  // One errored symbol in every span of every lane keeps the log writer's
+  // lane buffers full of single-record words for many pairs. A buffer that
+  // drains too slowly holds back the retirements, and records that arrive
+  // after the window should have moved on are then lost.
+  task automatic test_log_drain();
+    int          delay [LANES];
+    logic [31:0] ctrl;
+    int          newest;
+    int          visible;
+
+    for (int lane = 0; lane < LANES; lane++)
+      models[lane].stop_markers();
+    reset_all(LANE_RESET_NS, CORE_RESET_NS, APB_RESET_NS);
+    pairs = new();
+    for (int lane = 0; lane < LANES; lane++)
+      models[lane].pairs = pairs;
+    log_cleared_below = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_clear_began[lane] = $realtime;
+      lane_cleared[lane] = $realtime;
+    end
+    for (int engine = 0; engine < LANES; engine++)
+      program_cycle(engine, 47, 1, -1);
+    ctrl = 32'h0;
+    ctrl[3:0] = 4'hF;
+    ctrl[11:8] = 4'hF;
+    delay = '{0, 0, 0, 0};
+    start_exact(ctrl, 100, delay);
+    wait_pairs(12);
+    ctrl[CTRL_LOG_FREEZE] = 1'b1;
+    write_ctrl(ctrl);
+    wait_pairs(1);
+    judge_log(4'hF, 8, 5, newest, visible);
+
+    // Every burst is one UI long, so every other histogram bin stays 0
+    for (int lane = 0; lane < LANES; lane++)
+      judge_lane_registers(lane, 1, 0);
   endtask
 
   // ==========================================================================
@@ -1344,6 +1418,26 @@
     judge_counter_sums(second, "resets");
     read_register(REG_CORE_STATUS, data);
     expect_equal("skew_error after resets", data[7:4], 0);
+
+    // Short lane reset under a slow pclk
+    // The pulse falls between two pclk edges, so the APB side never sees the
+    // lane in reset and only the partition's hist_err can end the read.
+    pclk_period_ns = 40.0;
+    repeat (2) @(negedge pclk);
+    fork
+      apb_expect_error(0, lane_address(1, LANE_BURSTS), "lane read in flight at a short lane reset");
+      begin
+        @(negedge pclk);
+        @(posedge pclk);
+        #5.0;
+        lane_reset_pulse(1, 0.0, 0);
+      end
+    join
+    pclk_period_ns = 5.0;
+
+    // Lane port answers again
+    repeat (4) @(negedge pclk);
+    read_register(lane_address(1, LANE_MARKER_ERR), data);
   endtask
 
   // The reset edge is swept over the transfers between clocks: a lane reset
