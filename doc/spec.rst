@@ -594,30 +594,25 @@ every channel holds whole rows.
 ---------------------
 
 The outline is sized for the cell area at sign-off, because 62% is the
-utilization at sign-off. It is derived from the first synthesis of the lane
-(22,077 cells, 2,977 um2, 4,489 flops) as given in the following table. The
-tree, repair and hold rows are estimates.
+utilization at sign-off. The first outline was derived from the first
+synthesis of the lane (22,077 cells, 2,977 um2) with estimates for scan, the
+tree, repair and hold buffers, which gave 3,750 um2 and a core of 6,048 um2
+(202.176 x 32.40 um). The first routed lane held 3,649 um2, and the outline
+was derived again from it, as given in the following table.
 
 ====================== ========== ========================================
-Item                   Area       Derivation
+Item                   Size       Derivation
 ====================== ========== ========================================
-synthesized cells      2,977 um2  22,077 cells
-scan flops             327 um2    4,489 flops x 0.0729 um2
-clock tree and repair  208 um2    7% of the synthesized area
-hold buffers           238 um2    8% of the synthesized area
-final cell area        3,750 um2
-core                   6,048 um2  3,750 um2 / 0.62
+routed cell area       3,649 um2  first routed lane
+core needed            5,886 um2  3,649 um2 / 0.62
+core height            30.24 um   112 rows
+core width             194.832 um 3,608 sites, die on the 0.432 um grid
+core                   5,892 um2
+outline                196.992 x 32.40 um, 1.08 um on every side for pins
 ====================== ========== ========================================
 
-The core is 3,704 sites (200.016 um) wide and 112 rows (30.24 um) high. This
-width makes the die nearly square once the four strips and the band are
-stacked. The partition adds 1.08 um on every side for its pins, so its outline
-is 202.176 x 32.40 um.
-
-The placed partition holds 3,273 um2, about 54% of its core. The clock tree
-(about 2%) and the hold buffers (up to 8%) are still to come after placement,
-so a placed partition may hold at most 62 / 1.10 = 56.4% of its core. With
-both added the partition would reach about 3,600 um2, or 59.5% (estimate).
+The lane routed at this outline holds 3,579 um2, or 61.1% of its core,
+because the scan chains of the same build need fewer hold cells (section 7).
 
 5.2 Die
 -------
@@ -629,14 +624,14 @@ computes it from the two LEFs, so it moves with any change of the partition.
 ============= ==================== ==================================================
 Item          Size                 Derivation
 ============= ==================== ==================================================
-strip         202.176 x 32.40 um   partition outline
+strip         196.992 x 32.40 um   partition outline
 strip pitch   36.72 um             strip height plus 4.32 um, on the y grid
 channel       4.32 um              strip pitch less strip height
-band          88.56 um             SRAM height plus a channel, on the y grid
+band          108.00 um            SRAM height, a channel and 19.44 um for logic
 edge columns  4.32 um              west and east of the strips
-core          210.816 x 231.12 um  202.176 + 2 x 4.32, and 88.56 + 4 x 32.40 + 3 x 4.32
+core          205.632 x 250.56 um  196.992 + 2 x 4.32, and 108 + 4 x 32.40 + 3 x 4.32
 margin        2.16 um              die to core on every side, for the pins
-die           215.136 x 235.44 um
+die           209.952 x 254.88 um
 ============= ==================== ==================================================
 
 The channels are 16 rows wide, against the specification's limit of 10 um.
@@ -651,10 +646,10 @@ left corners given in the following table.
 ======== ================
 Strip    Origin (um)
 ======== ================
-u_lane0  6.48, 200.88
-u_lane1  6.48, 164.16
-u_lane2  6.48, 127.44
-u_lane3  6.48, 90.72
+u_lane0  6.48, 220.32
+u_lane1  6.48, 183.60
+u_lane2  6.48, 146.88
+u_lane3  6.48, 110.16
 ======== ================
 
 5.3 Band and macros
@@ -662,7 +657,7 @@ u_lane3  6.48, 90.72
 
 The band holds the chain engines, the codeword accounting, the log writer,
 the RS audit decoder and the APB register file. Its height is set by the log
-SRAMs, which stand upright. The SRAMs are placed on the south edge of the
+SRAMs, which stand upright, and 19.44 um of rows above them for logic. The SRAMs are placed on the south edge of the
 core, as given in the following table.
 
 ================ ===== ============== ====================================================
@@ -694,12 +689,13 @@ counted: the audit decoder keeps its copy, syndromes and locator registers
 48-bit counters and their snapshot (about 2,000 flops), and the log writer
 keeps row builders for two open pairs. No function was added or removed to
 reach a size.
-With scan flops (519 um2), tree and repair (7%) and hold buffers (10%) the
-top's cells come to about 7,030 um2. The band has about 14,000 um2 free beside
-the SRAMs and their 0.54 um halos, so it is used at about 50%, which is the
-cost of the log SRAM's height. The channels and edge columns add about
-3,900 um2 for repeaters and port buffers. These figures are estimates until
-the top is placed.
+With the log writer's 16-word lane buffers (section 3.3) the top's cells
+after the tree come to about 9,400 um2. The band's first height, the SRAMs'
+and a channel, left about 13,700 um2 beside the SRAMs, so it was used at
+69%, and global routing did not clear its overflow. With 19.44 um of rows
+added the band has about 18,000 um2 beside the SRAMs and is used at about
+53%. The channels and edge columns add about 3,900 um2 for repeaters and
+port buffers.
 
 Partitions use M1 to M5, and the top M1 to M7. Over the strips the top routes
 on M6 and M7 only and places its repeaters in the channels, the edge columns

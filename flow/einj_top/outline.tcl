@@ -12,9 +12,15 @@ proc top_outline {lane_width lane_height sram_height} {
     set column 4.32
     set least_channel 4.32
 
+    # Rows above the log SRAMs' height for the band's logic. With 16 words
+    # in each log lane buffer the top has about 9,400 um2 of cells, which
+    # filled the band to 69% beside the SRAMs and left global routing in
+    # overflow. 19.44 um (9 x 2.16) bring it near 53%.
+    set logic_rows 19.44
+
     set period  [on_grid [expr {$lane_height + $least_channel}] $y_grid]
     set channel [nm [expr {$period - $lane_height}]]
-    set band    [on_grid [expr {$sram_height + $channel}] $y_grid]
+    set band    [on_grid [expr {$sram_height + $channel + $logic_rows}] $y_grid]
 
     set strip_x    [nm [expr {$margin + $column}]]
     set core_width [on_grid [expr {$lane_width + 2 * $column}] $x_grid]
