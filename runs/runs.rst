@@ -29,6 +29,9 @@ lane, routed ECO (dropped)   routed       -31.4      -47.5   +6.5 (FF)  0       
 lane, scan input budget      signoff      +23.4      0       +10.8 (FF) 0        0     3,649      einj_lane_signoff.rst
 top, trial tree (core_clk)   global route +0.5       -       +13 (FF)   0        -     -          einj_top_route.rst
 top, first full pass         signoff      -11.4      -       +10.7 (FF) 0        0     7,225      einj_top_route.rst
+lane, serdes budget at pin   signoff      +3.7       0       +12.2 (FF) 0        0     3,579      einj_lane_signoff.rst
+top, trial tree and margins  global route -26.5      -26.5   +5.5       0        -     6,586      einj_top_closure.rst
+top, 16-word log buffers     global route -          -       -          overflow -     9,444      einj_top_closure.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The

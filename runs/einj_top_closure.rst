@@ -1,0 +1,74 @@
+.. ============================================================================
+.. einj_top_closure.rst : top level, second pass against the passing lane
+.. ============================================================================
+
+==================================================
+Top Level: Second Pass Against the Passing Lane
+==================================================
+
+1 Clock Tree and Hold Cells
+===========================
+
+The first pass left core_clk with 126.8 ps of skew across the hierarchy,
+the record merge's clock pins at 167 ps of slew and hold cells at 14.4% of
+the cell area. Tracing the late flops in its final database showed the
+cause of the first two: the tree builder had left u_merge.word_data[37] and
+[71] on a level-5 branch net that ran 110 um along the east column, and the
+SRAM hang had put the log_b clock pin on the same net, 86 um from its
+driver, because it chose the leaf whose driver was nearest::
+
+    net clknet_5_31__leaf_core_clk_regs pins 12 driver clkbuf_5_31__f_core_clk_regs at 196.074 88.02
+      load u_log.g_port[1].u_port.u_sram.u_macro clk at 196.128 2.16
+      load u_merge.word_data[37]$_DFF_P_ CLK at 185.922 197.1
+
+cts_post.tcl now moves every SRAM clock pin and every flop found on a
+branch net to the nearest leaf buffer of the register tree (17 flops and
+the 6 SRAMs in the trial, 2.3 to 40.7 um from their new drivers).
+
+The hold cells were counted by the pin they protect: 2,015 sat on scan
+inputs of the accounting, 1,343 of the log and 769 of the audit decoder,
+against 632 on the lanes' encoder inputs. A scan link on one
+leaf holds about 12 ps at FF (SDFHx1 clock-to-QN about 30 ps, SI hold up to
+12 ps, 10 ps uncertainty), so the 30 ps margin bought a cell on nearly every
+link, and links between two clock gates' subtrees needed up to three. On
+the same placement the hold cells after the tree took the shares given in
+the following table.
+
+================================== ===============
+Tree-stage run                     Hold cells
+================================== ===============
+30 ps margin, first SRAM hang      12.9%
+15 ps margin, leaf hang            9.8%
+10 ps margin, leaf hang            7.8%
+================================== ===============
+
+The top keeps a 10 ps margin, and the scan stitcher keeps each clock
+gate's flops together (design review DR-P5). A trial of the whole change
+against the lane of the new outline reached global route with no overflow,
+hold cells at 5.3% and the serdes outputs at +30 ps. Its worst path was a
+log SRAM data input at -26.5 ps, behind an HB4 hold cell (197 ps at SS),
+so setup is now repaired to 15 ps.
+
+2 Scan Input of Chain 0
+=======================
+
+With the setup margin the tree-stage repair stalled at -62.7 ps on
+u_apb.access_wdata[10]/SI. Chain 0 opens with the APB flops on pclk, but
+scan_in[0] was timed to core_clk, whose edge fell 1,000 ps before the next
+pclk edge less the two trees' difference. The input is now timed to pclk
+with the same 500 ps budget.
+
+3 Band Height
+=============
+
+The log writer's 16-word lane buffers raised the top's cells after the
+tree from about 7,000 to 9,444 um2. Global placement stopped at an
+overflow of 0.19, and global routing did not clear its overflow in two
+rounds of 30 extra iterations::
+
+    [INFO GPL-0101]    Iter: 762, overflow: 0.193, keep resizer changes at: 1
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_core_clk_regs
+
+The run was stopped there. The band had about 13,700 um2 beside the SRAMs
+and was used at 69%. It now has 19.44 um of rows above the SRAMs (about
+18,000 um2 free, 53%), and the die is 209.952 x 254.88 um.
