@@ -72,3 +72,18 @@ rounds of 30 extra iterations::
 The run was stopped there. The band had about 13,700 um2 beside the SRAMs
 and was used at 69%. It now has 19.44 um of rows above the SRAMs (about
 18,000 um2 free, 53%), and the die is 209.952 x 254.88 um.
+
+4 Global Route
+==============
+
+With the taller band, global placement ended at a weighted routing
+congestion of 1.03, and global routing cleared its overflow in its first
+round of extra iterations::
+
+    Total          4209531        810280           19.25%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 580893 um
+
+The tree-stage repair (setup to 15 ps, hold to 10 ps) took 17 minutes and
+left +10.0 ps setup and +9.8 ps hold. After global routing's own repair the
+flow read +9.0 ps setup and +9.5 ps hold with no slew violation, and hold
+cells took 4.0% of the cell area (9,389 um2).
