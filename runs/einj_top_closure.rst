@@ -83,7 +83,7 @@ round of extra iterations::
     Total          4209531        810280           19.25%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 580893 um
 
-The tree-stage repair (setup to 15 ps, hold to 10 ps) took 17 minutes and
+The tree-stage repair (setup to 15 ps, hold to 10 ps) took 14 minutes and
 left +10.0 ps setup and +9.8 ps hold. After global routing's own repair the
 flow read +9.0 ps setup and +9.5 ps hold with no slew violation, and hold
 cells took 4.0% of the cell area (9,389 um2).
