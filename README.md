@@ -59,7 +59,10 @@ checks on the same build (runs/einj_lane_signoff.rst, runs/checks).
   timing with each lane copy's own crossing exceptions.
 - Top: the second pass (log writer fix, band of 108 um, leaf hang of the
   SRAM clocks and stray flops, 10 ps hold margin, gate-grouped scan chains)
-  is listed item by item in signoff/pending until its sign-off run.
+  reached global route with no overflow, +9.0 ps setup, +9.5 ps hold and
+  hold cells at 4.0% of the cell area (runs/einj_top_closure.rst). Its
+  detailed route, GDS and sign-off run are not yet made, so every top item
+  stays listed in signoff/pending with its first-pass figure.
 - Weaknesses found and kept: two mutants survive the bench on the top (the
   log builder's stop stuck at 0, and the log's round-robin pointer moving
   while idle). Each changes only what the specification leaves free (the
