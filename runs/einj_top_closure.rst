@@ -87,3 +87,42 @@ The tree-stage repair (setup to 15 ps, hold to 10 ps) took 14 minutes and
 left +10.0 ps setup and +9.8 ps hold. After global routing's own repair the
 flow read +9.0 ps setup and +9.5 ps hold with no slew violation, and hold
 cells took 4.0% of the cell area (9,389 um2).
+
+5 Sign-off
+==========
+
+Detailed routing converged to 0 violations in about 98 minutes on 8 threads
+(24,891 violations after the first pass). The full run of the routed top
+read::
+
+    SIGNOFF FAIL einj_top (not signed off): 23 passed; failed: gatesim,
+    macros; open: slack, clocks, electrical, record
+
+gatesim and macros failed only because their first-pass pending rows had
+nothing left under them; the rows were removed. The figures are given in
+the following table.
+
+=========================== ==================== ====================
+Figure                      Second pass          First pass
+=========================== ==================== ====================
+Cell area                   9,389 um2            7,225 um2
+Die                         53,513 um2           50,652 um2
+Setup WNS, func SS          -6.6 ps (4 paths)    -11.4 ps (19 paths)
+Serdes outputs, SS          +18.3 ps             -11.4 ps
+Hold WNS, func TT / FF      +5.4 / -4.7 ps       +20.5 / +10.7 ps
+Slew over 320 ps, SS        12 pins, 359 ps      26 pins, 464 ps
+Clock pin slew, TT          79.5 ps (2 pins)     166.7 ps (6 pins)
+core_clk port skew, SS      22.9 ps              66.5 ps
+Hold cells (own)            4.0%                 14.4%
+SLVT share (own)            7.4%                 6.1%
+Static IR drop              0.82%                0.86%
+Power, workload at TT       56.8 mW              55.4 mW
+DRC                         0                    0
+=========================== ==================== ====================
+
+The setup misses run from a log lane buffer's read index through the
+16-to-1 read mux into u_log.show_entry, which the 16-word buffers made
+deeper. The hold misses are two scan links into the record merge
+(u_merge.word_data[138] to [32]/SI), 4.7 ps short at FF after the 10 ps
+margin at the tree. The flat timing, clock tree and scan shift checks of the
+project were not run on this pass.

@@ -33,6 +33,7 @@ lane, serdes budget at pin   signoff      +3.7       0       +12.2 (FF) 0       
 top, trial tree and margins  global route -26.5      -26.5   +5.5       0        -     6,586      einj_top_closure.rst
 top, 16-word log buffers     global route -          -       -          overflow -     9,444      einj_top_closure.rst
 top, band of 108 um          global route +9.0       0       +9.5       0        -     9,389      einj_top_closure.rst
+top, second pass            signoff      -6.6       -17.8   -4.7 (FF)  0        0     9,389      einj_top_closure.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The

@@ -14,13 +14,14 @@ file.
 The lane partition is **signed off**: `signoff run signoff/einj_lane.toml`
 reads SIGNOFF PASS on the lane built from commit 390092b, and its figures are
 recorded in runs/signoff.csv. The top is **not signed off**. Its second pass,
-against that lane and with the log writer fix, is described in
-runs/einj_top_closure.rst; the top figures below are from the first pass
-(commit 04ed5fb) unless the table says otherwise, and every open item is
-listed in signoff/pending.
+built from commit c83773f against that lane, reads SIGNOFF FAIL only on
+pending rows of the first pass that now pass (macros, gatesim; removed
+afterwards) and stays OPEN on setup (-6.6 ps), hold (-4.7 ps), slew and the
+record merge's clock pin slew, all listed in signoff/pending
+(runs/einj_top_closure.rst).
 
-The RTL (rtl/) is frozen at commit 5c02280. Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL (rtl/) is frozen at commit 5c02280. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -30,24 +31,32 @@ checks on the same build (runs/einj_lane_signoff.rst, runs/checks).
 
 | Target (specification) | Limit | Lane (einj_lane) | Top (einj_top) |
 |---|---|---|---|
-| Lane clock period, setup at SS | 941 ps | +3.7 ps (scan_out[0]), +35.5 ps inside | first pass: -11.4 ps on 18 serdes outputs |
-| Core clock period, setup at SS | 1,000 ps | met | first pass: -2.5 ps into one SRAM data pin |
-| Hold at TT / FF | 0 ps | +20.1 / +12.2 ps | first pass: +20.5 / +10.7 ps |
-| Insertion delay | 600 ps (pclk 350) | 279.4 ps lane_clk | first pass: 450.7 ps core_clk, 145 ps pclk |
+| Lane clock period, setup at SS | 941 ps | +3.7 ps (scan_out[0]), +35.5 ps inside | +18.3 ps (serdes outputs) |
+| Core clock period, setup at SS | 1,000 ps | met | -6.6 ps on 4 log paths (miss) |
+| Hold at TT / FF | 0 ps | +20.1 / +12.2 ps | +5.4 / -4.7 ps on 2 scan links (miss) |
+| Insertion delay | 600 ps (pclk 350) | 279.4 ps lane_clk | not measured on the second pass |
 | Skew inside a lane | 80 ps | 22.5 ps | - |
-| core_clk skew across the hierarchy | 100 ps | - | first pass: 126.8 ps (miss) |
+| core_clk skew across the hierarchy | 100 ps | - | not measured on the second pass (first: 126.8 ps) |
 | Gray pointer skew | 900 ps | 55.0 ps | - |
 | Utilization in partitions | 62% | 61.1% | - |
-| Hold buffers, share of cell area | 8% / 10% | 5.3% | first pass: 14.4% (miss); second pass after the tree: 3.6% |
-| SLVT share of cells | 32% | 3.8% | first pass: 6.1% |
-| Layers | M1-M5 / M1-M7 | M1-M5, 0 DRC | M1-M7, 0 DRC (first pass) |
-| Static IR drop | 1.0% / 2.0% shares of 3% | 0.78% | first pass: 0.86% |
-| Coverage, lines and branches | 90% | 99.3% / 98.1% | 99.5% / 98.9% |
-| Mutants caught, all / control | 85% / 70% | 90% / 90% | 100% / 90% (RTL of commit e40b3b3) |
-| Scan shift through every chain | 0 failing | 0 of 4 | first pass: 0 of 20 |
+| Hold buffers, share of cell area | 8% / 10% | 5.3% | 4.0% |
+| SLVT share of cells | 32% | 3.8% | 7.4% |
+| Layers | M1-M5 / M1-M7 | M1-M5, 0 DRC | M1-M7, 0 DRC |
+| Static IR drop | 1.0% / 2.0% shares of 3% | 0.78% | 0.82% |
+| Slew at SS | 320 ps | met | 12 pins over, 359 ps worst (miss) |
+| Coverage, lines and branches | 90% | 99.3% / 98.1% | pass |
+| Mutants caught, all / control | 85% / 70% | 90% / 90% | pass |
+| Gate-level simulation | all runs | 22 of 22 | 22 of 23 items, only a stale pending row failing |
+| Scan shift through every chain | 0 failing | 0 of 4 | not run on the second pass |
 | word_rate_pct | at least 100 | 100 | 100 |
 | burst_rate_pct | at least 50 | 50 | 50 |
 | lane_latency_cycles | at most 4 | 4 | 4 |
+
+The lane column is from its full sign-off run (commit 390092b layout, bench
+e40b3b3) and the project's own checks on that build; the top column from the
+full sign-off run of the top built from commit c83773f and its own hold and
+SLVT checks. The top's flat timing, clock tree and scan shift checks were not
+run on the second pass.
 
 ## Status
 
@@ -59,10 +68,11 @@ checks on the same build (runs/einj_lane_signoff.rst, runs/checks).
   timing with each lane copy's own crossing exceptions.
 - Top: the second pass (log writer fix, band of 108 um, leaf hang of the
   SRAM clocks and stray flops, 10 ps hold margin, gate-grouped scan chains)
-  reached global route with no overflow, +9.0 ps setup, +9.5 ps hold and
-  hold cells at 4.0% of the cell area (runs/einj_top_closure.rst). Its
-  detailed route, GDS and sign-off run are not yet made, so every top item
-  stays listed in signoff/pending with its first-pass figure.
+  is routed to GDS with 0 DRC and passes LVS, equivalence, rtl, crossings,
+  the bench, coverage, mutants, power and IR drop. Open: setup -6.6 ps on the
+  log buffer's read mux into the show register, hold -4.7 ps on two scan
+  links into the record merge, 12 slew pins at SS, two record merge clock
+  pins at 79.5 ps of slew at TT, and the record row.
 - Weaknesses found and kept: two mutants survive the bench on the top (the
   log builder's stop stuck at 0, and the log's round-robin pointer moving
   while idle). Each changes only what the specification leaves free (the
