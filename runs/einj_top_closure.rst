@@ -92,7 +92,7 @@ cells took 4.0% of the cell area (9,389 um2).
 ==========
 
 Detailed routing converged to 0 violations in about 98 minutes on 8 threads
-(24,891 violations after the first pass). The full run of the routed top
+(24,891 violations early in its first optimization pass). The full run of the routed top
 read::
 
     SIGNOFF FAIL einj_top (not signed off): 23 passed; failed: gatesim,
