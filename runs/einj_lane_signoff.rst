@@ -128,3 +128,45 @@ so the cells must shrink by about 12 um2. The miss is listed in
 signoff/pending. The mean clock arrivals that the sign-off read at SS, TT
 and FF were 245, 183 and 148 ps on lane_clk and 177, 130 and 103 ps on the
 core_clk branch.
+
+6 Hold Cells and Utilization
+============================
+
+The narrowed lane's utilization read 62.19%, and 184 um2 of its cells were
+hold buffers: 2,529 BUFx2, nearly one on each scan link, where the QN of
+one flop drives the SI of the next. Repair inserts one cell a link either
+way, so the smaller cell decides the area. Two builds of the lane tried the
+platform's delay cells, which the flow bars with every *xp* cell, in the
+hold repair after the tree (flow/einj_lane/cts_post.tcl). Both were built
+from synthesis to GDS in a scratch checkout with the lane's flow of this
+commit and no other change.
+
+- All four delay cells free: repair took HB4xp67 (0.102 um2) for 2,341
+  links, and utilization rose to 63.37% (hold cells 6.89%).
+- HB1xp67 alone (0.058 um2, a fifth smaller than BUFx2): 2,448 HB1xp67 and
+  80 BUFx2, and utilization fell to 61.52%.
+
+The second build's full sign-off run read::
+
+    SIGNOFF PASS einj_lane: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults
+
+Its figures are given in the following table beside the narrowed lane of
+section 5. Hold at TT, insertion, skew and scan shift were not run on this
+build; the next full build of both levels gives them.
+
+=========================== ============== ============== ==============
+Figure                      HB1xp67        BUFx2          Limit
+=========================== ============== ============== ==============
+Cell area (sign-off)        3,534 um2      3,573 um2
+Utilization (own)           61.52%         62.19%         62%
+Setup WNS, func SS          +7.4 ps        +6.2 ps        0
+Hold WNS, func FF           +9.4 ps        +9.9 ps        0
+Hold cells (own)            4.21%          5.16%          8%
+SLVT share (own)            3.82%          3.81%          32%
+Power, workload at TT       11.0 mW        11.1 mW
+=========================== ============== ============== ==============
+
+The flow keeps HB1xp67. The floorplan check after placement is unchanged by
+it, since the hold cells come after the tree, and still reads 56.6%
+against its ceiling of 56.4%.

@@ -42,6 +42,8 @@ top, tree at 25/15 ps        clock tree   -          -       -24.7      -       
 top, third pass              global route +14.0      0       -          0        -     -          einj_top_closure.rst
 top, third pass Vt swaps     routed ECO   +5.0       -       -1.3 (FF)  -        -     -          einj_top_closure.rst
 top, third pass              signoff      +5.0       0       -1.3 (FF)  0        0     9,444      einj_top_closure.rst
+lane, delay cells HB1-HB4    routed       +2.1       0       -          0        -     3,641      einj_lane_signoff.rst
+lane, delay cell HB1xp67     signoff      +7.4       0       +9.4 (FF)  0        0     3,534      einj_lane_signoff.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The

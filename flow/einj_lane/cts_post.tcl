@@ -11,6 +11,11 @@ read_sdc $::env(LANE_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# Hold is repaired with the platform's smallest delay cell, barred with
+# every *xp* cell. Nearly every scan link takes one hold cell, and HB1xp67
+# is a fifth smaller than BUFx2. With all four delay cells free, repair
+# took HB4xp67 and the partition grew from 62.2% to 63.4%.
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 repair_timing_helper
 
 detailed_placement
