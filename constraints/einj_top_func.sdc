@@ -132,6 +132,13 @@ foreach lane $lanes {
     }
     set_input_delay  {*}$outside -max 500 $lane_scan_in
     set_input_delay  {*}$outside -min 0   $lane_scan_in
+
+    # In the flow these feeds are held 15 ps early. Each runs from a port
+    # straight to a partition pin, hold at FF read up to 15 ps worse once
+    # extracted, and no cell on the path had a slower Vt to take it back.
+    if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
+        set_input_delay {*}$outside -min -15 $lane_scan_in
+    }
     set_output_delay {*}$outside -max 200 $lane_scan_out
     set_output_delay {*}$outside -min 0   $lane_scan_out
 }

@@ -407,3 +407,64 @@ again on its own (build/signoff/top_ir):
       power.sources; VSS at the 407 points of power.sources
 
 It read a drop of 0.87% (6.1 mV), within the top's 2.0% share.
+
+13 Clock Leaves and Lane Scan Feeds
+===================================
+
+The 27 clock pins over 60 ps at TT in the third pass's sign-off lie on three
+leaf nets of the log lanes' gated entry clocks. Read again at TT from the
+sign-off's extraction, the worst of them is a BUFx12 that drives 12 flops
+whose pins lie 20 um away, across the engine 3 table::
+
+    15.3   23.4  316.1 ^ clkbuf_3_2_0_u_log.g_lane[3].u_lane.g_entry[12].gated_clk/Y (BUFx12)
+    81.7   26.8  342.9 ^ u_log.g_lane[3].u_lane.entry_data[866]$_DFF_P_/CLK (SDFHx1)
+
+The driver's own slew is 15 ps and the wire adds 27 ps and 66 ps of slew.
+Each gated entry clock has 80 flops, and the tree builder gives such a net
+an H-tree of three levels without sink clusters, so its leaf buffers stand
+at the tree's branch points. Where a branch point falls on an SRAM,
+legalization moves the buffer to the SRAM's far side. On the third pass's
+tree 196 leaf buffers stood more than 10 um from the median of their sinks
+(furthest 45 um). The same pins also stood out in the global route's
+estimate, which read 38 pins over 60 ps at TT (worst 103.9 ps), so that
+estimate serves to judge a fix before routing.
+
+Two changes went into the tree step (flow/einj_top/cts_post.tcl and
+clock_sinks.tcl):
+
+- Each leaf buffer further than 5 um from the median of its sinks is moved
+  there before the tree's timing repair.
+- Stray flops on the tree's branch nets (36 on this placement) join a leaf
+  within 15 um. The record merge's flops in the channels between the strips
+  had their nearest leaf 73 to 93 um away, and such a leaf read 104 ps in
+  the global route's estimate, so a stray group further out gets a BUFx12
+  of its own on its branch net.
+
+The flow's SDC also holds the lane scan feeds 15 ps early (constraints/
+einj_top_func.sdc, read only when the flow sets FLOW_SCAN_EN_FREE). They
+run from a port straight to a partition pin, their hold at FF read up to 15
+ps worse once extracted, and the Vt swap stage found no cell on
+scan_in[11] to u_lane1/scan_in[3] with a slower flavour that kept setup.
+
+The top was built again from placement with these changes, on the third
+pass's lane views, and judged at global routing. The global route's
+estimate at TT, read with the sign-off's functional SDC, is given in the
+following table beside the third pass. Hold at FF is read with the
+sign-off's SDC, without the flow's 15 ps.
+
+=============================== ============== ==============
+Figure at global routing        This build     Third pass
+=============================== ============== ==============
+Leaf buffers over 10 um away    0              196
+Clock pins over 60 ps, TT       0              38
+Worst clock pin slew, TT        53.8 ps        103.9 ps
+Setup WNS, SS (flow)            +13.2 ps       +14.0 ps
+Overflow                        0              0
+Hold, lane scan feeds, FF       +28.7 ps       +11.4 ps
+Hold WNS, FF                    +6.3 ps        +3.8 ps
+Hold buffers at the tree        3,379          3,325
+=============================== ============== ==============
+
+The build was not routed: the release build's top route held 22 GB of the
+machine's 47 GB, and two routes of the top do not fit. The next full build
+gives the sign-off's figures.

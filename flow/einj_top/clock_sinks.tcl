@@ -84,19 +84,27 @@ proc move_to_leaf {leaves iterm} {
 # clkbuf_*), and the repair after the tree can put a max_length buffer on a
 # branch with flops below it (pattern *). The net's own signal type is not
 # asked, as a net that such a buffer adds is not marked as a clock; the walk
-# back to the root through buffers decides. Returns the moved pins.
-proc hang_stray_sinks {clock pattern} {
+# back to the root through buffers decides. A pin within reach um of a leaf
+# buffer joins that leaf. The record merge's flops in the channels between
+# the strips had their nearest leaf 73 to 93 um away, and a leaf net that
+# long read 104 ps of clock pin slew at TT after global routing, so pins
+# further out get a leaf buffer of their own for each group within reach.
+# Returns the moved pins with their old nets.
+proc hang_stray_sinks {clock pattern {reach 15.0}} {
     set block [ord::get_db_block]
     set root [register_root $clock]
     set leaves [leaf_nets $root]
     if {![llength $leaves]} {
         return {}
     }
+    set limit [ord::microns_to_dbu $reach]
     set moved {}
+    set far {}
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]] ||
             [string match clkbuf_leaf_* [[$driver getInst] getName]] ||
+            [string match clkbuf_stray_* [[$driver getInst] getName]] ||
             ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated_leaf $net $root]} {
             continue
         }
@@ -105,9 +113,119 @@ proc hang_stray_sinks {clock pattern} {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" &&
                 [$master getType] eq "CORE" && ![string match BUF* [$master getName]]} {
                 lappend moved [list $iterm $net]
-                puts [move_to_leaf $leaves $iterm]
+                if {[lindex [nearest_leaf $leaves $iterm] 1] <= $limit} {
+                    puts [move_to_leaf $leaves $iterm]
+                } else {
+                    lappend far $iterm
+                }
             }
         }
     }
+
+    # Far pins in groups of one branch net, each within reach of its first
+    set groups {}
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] found x y
+        set net [$iterm getNet]
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] group_net group_x group_y pins
+            if {$group_net eq $net && abs($x - $group_x) + abs($y - $group_y) <= $limit} {
+                lappend pins $iterm
+                lset groups $index [list $group_net $group_x $group_y $pins]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $net $x $y [list $iterm]]
+        }
+    }
+
+    # The buffer is made in the database, since insert_buffer stops on the
+    # parasitics that the tree step has estimated (EST-0104).
+    set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+    set index 0
+    foreach group $groups {
+        lassign $group net seed_x seed_y pins
+        while {[$block findInst clkbuf_stray_$index] ne "NULL" || [$block findNet clknet_stray_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $master clkbuf_stray_$index]
+        set leaf_net [odb::dbNet_create $block clknet_stray_$index]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf_net
+        set xs {}
+        set ys {}
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        $buffer setLocation [expr {[median $xs] - [$master getWidth] / 2}] [expr {[median $ys] - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        puts [format "%d pins of %s on a leaf buffer of their own, %s" [llength $pins] [$net getName] [$leaf_net getName]]
+    }
+    if {[llength $groups]} {
+        global_connect
+    }
     return $moved
+}
+
+# Leaf buffers (every sink something other than a buffer) further than
+# limit um from the median of their sinks go to that median. Returns the
+# number moved and the largest distance before.
+proc median {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc center_leaf_buffers {pattern limit} {
+    set block [ord::get_db_block]
+    set moved 0
+    set worst 0.0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![string match $pattern [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$leaf || ![llength $xs]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set x [median $xs]
+        set y [median $ys]
+        set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        if {$distance <= $limit} {
+            continue
+        }
+        set worst [expr {max($worst, $distance)}]
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return [format "%d, furthest %.1f um" $moved $worst]
 }

@@ -21,6 +21,15 @@ foreach clock {core_clk pclk} {
     hang_stray_sinks $clock clkbuf_*
 }
 
+# The tree builder puts a leaf buffer at its branch point, and where that
+# point falls on an SRAM, legalization moves the buffer to the SRAM's far
+# side. On the third pass 198 leaf buffers stood more than 10 um from the
+# middle of their sinks, and a log entry leaf 20 um away across an engine
+# table read 81.7 ps of clock pin slew at TT. Each leaf buffer is moved to
+# the median of its sinks before timing is repaired.
+puts "Leaf buffers moved to their sinks: [center_leaf_buffers clkbuf_* 5.0]"
+detailed_placement
+
 # Port budgets again, now against the tree's mean arrival
 set ::clock_tree_built 1
 sta::clear_sta
