@@ -37,7 +37,9 @@ shift modes (section 9).
 
 Measured figures come from the third-pass build of both levels, with the
 lane at the outline of 193.104 x 32.40 um (runs/einj_lane_signoff.rst,
-section 5, and runs/einj_top_closure.rst, sections 9 to 12). Each figure
+section 5, and runs/einj_top_closure.rst, sections 9 to 12). The release
+build of commit cc93607, made by make signoff from a clean checkout,
+reproduced every sign-off figure of that build (Release Notes, section 1). Each figure
 names the run that gave it, as a run record and section or a row of
 runs/signoff.csv. A figure that rests on the lane's abstract views or on
 the SRAMs' typical-only model is marked as an
@@ -418,8 +420,9 @@ paths through an SRAM are estimates.
 10 Open Items
 =============
 
-The top is not signed off. The open items of the third-pass build are given
-in the following table.
+The top is not signed off in release 1.0. The open items of its build are
+given in the following table. The Release Notes, section 5, give the flow
+changes made after the release at their causes.
 
 ==================== ======================================================== ======================================
 Item                 State                                                    Run
@@ -432,7 +435,8 @@ partition            62.19% against 62%; the die goal of 6,260 um2 allows     ru
 utilization          no wider core
 routed ECO           the incremental ECO with new cells routed the lane       runs/einj_top_eco.rst
                      clean, and its run on the top has not finished
-release              release 1.0 is not yet stated                            README
+release              release 1.0 (commit cc93607) is not signed off; its      Release Notes, section 1
+                     --release runs read PASS on the lane, FAIL on the top
 ==================== ======================================================== ======================================
 
 11 Software Notes

@@ -611,7 +611,8 @@ core needed            5,773 um2  3,579 um2 / 0.62
 core height            30.24 um   112 rows
 core width             190.944 um 3,536 sites, die on the 0.432 um grid
 core                   5,774 um2
-outline                193.104 x 32.40 um, 1.08 um on every side for pins
+die width              193.104 um core width and 1.08 um a side for pins
+die height             32.40 um   core height and 1.08 um a side for pins
 die area               6,257 um2  the specification's goal is 6,260 um2
 ====================== ========== ========================================
 

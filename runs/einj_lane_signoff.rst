@@ -58,7 +58,8 @@ Figure                      Value          Limit
 =========================== ============== ==============================
 Synthesized cells           22,065
 Cell area                   3,579 um2
-Die, core                   6,382.5, 5,891.7 um2
+Die                         6,382.5 um2
+Core                        5,891.7 um2
 Utilization (own)           61.1%          62%
 DRC violations              0              0
 Setup WNS, func SS          +3.7 ps        0 (scan_out[0]; +35.5 ps inside)
@@ -76,7 +77,7 @@ Line and branch coverage    99.3% / 98.1%  90%
 Mutants caught              27 of 30       85% (3 proved equivalent)
 Control mutants caught      18 of 20       70% (2 proved equivalent)
 Gate-level runs             22 of 22
-Scan shift (own)            4 chains, 0 failing
+Scan shift (own)            0 of 4 failing
 =========================== ============== ==============================
 
 4 Notes

@@ -270,3 +270,12 @@ read-back read, among others::
 
 The setup and hold figures equal the sign-off's of both levels, the top's
 hold miss included.
+
+Release Build
+=============
+
+``make signoff`` of release 1.0 (commit cc93607), run from a clean checkout
+with an empty build folder, wrote all six kinds of view for both levels
+from the final databases and read each back. The read-back lines named in
+the previous section were the same to the last digit, the top's hold miss
+at u_lane1/scan_in[3] included.

@@ -17,40 +17,40 @@ coloured by unit, the six SRAMs and the pins on the die edge.
 
 ## Status
 
-Both levels were rebuilt in this pass with the lane at the outline of the
-specification's 62% (193.104 x 32.40 um) and the top on its views. Figures
-below come from that build, made stage by stage from the flow of commit
-6d73943, with the sign-off configuration of commit d7755b7 and the top's ir
-group run again at commit 2eb6771 (runs/einj_lane_signoff.rst, section 5,
-and runs/einj_top_closure.rst, sections 9 to 12).
+Release 1.0 is commit cc93607, and it is **not signed off**. `make signoff`
+ran once from a clean checkout of that commit with an empty build folder
+(5 h 18 min on this machine), and `signoff run --release` was then run on
+each level against that build (doc/release.rst). Every sign-off figure of
+the release build equals the one recorded for the same commit's earlier
+stage-by-stage build (runs/signoff.csv), and the figures below come from
+it.
 
-- einj_lane is **signed off**: `signoff run signoff/einj_lane.toml` reads
-  SIGNOFF PASS (setup +6.2 ps, hold +9.9 ps at FF, die 6,256.6 um2 against
-  the goal of 6,260 um2). Its own utilization check reads 62.19% against
-  62%, a listed miss (signoff/pending, utilization): the die goal allows no
-  wider core on the 0.432 um grid.
-- einj_top is **not signed off**. Its full sign-off run
-  (runs/einj_top_closure.rst, section 12) reads SIGNOFF FAIL with 25 groups passed, routing, drc, lvs, equivalence,
-  the bench, gate-level simulation and electrical among them. It failed on
-  ir, because the committed feed points still came from the wider die; the
-  copy was written again and the ir group, run again on its own, passes at
-  0.87%. Two timing misses stay listed in signoff/pending: hold -1.3 ps at
-  FF on one scan input (scan_in[11] into u_lane1), and 81.7 ps of clock-pin
-  slew at TT on 27 flops of the log lanes' gated entry clocks (limit 60
-  ps). Setup is met at every corner (+5.0 ps at SS) after the Vt swap stage
-  on the routed database, and the die of 52,521.6 um2 meets its goal of
-  52,600 um2.
-- The hand-off views of both levels are written by `make views`
-  (runs/views.rst). On the third-pass build they were written
-  for both levels and read back; the top's read-back timing equals its
-  sign-off (hold -1.3 ps at FF on u_lane1/scan_in[3]).
-- Flat timing across the hierarchy passes in both modes at SS, TT and FF
-  (setup +5.0 ps, hold +1.3 ps at FF, +15.4 ps at TT), read with the
-  sign-off's own constraints so that the top's lane_clk budgets count from
-  the clock port as in the top's timing (runs/checks/flat_timing.txt).
-- Release 1.0 is not yet stated: `make signoff` has not been run from a
-  clean checkout at one commit, and the release runs (`signoff run
-  --release`) have not been made.
+- einj_lane is **signed off**: SIGNOFF PASS in the build's own run and in
+  the release run (setup +6.2 ps, hold +9.9 ps at FF, die 6,256.6 um2
+  against the goal of 6,260 um2). Its own utilization check reads 62.19%
+  against 62%, a listed miss (signoff/pending, utilization).
+- einj_top is **not signed off**. The build's run reads SIGNOFF OPEN with
+  27 groups passed and slack and clocks open as listed items; the release
+  run, in which a listed item fails, reads SIGNOFF FAIL on the same two.
+  Hold misses by 1.3 ps at FF on one scan input (scan_in[11] into
+  u_lane1), and 27 flops of the log lanes' gated entry clocks read 81.7 ps
+  of clock-pin slew at TT (limit 60 ps). Setup is met at every corner
+  (+5.0 ps at SS) after the Vt swap stage, IR drop passes at 0.87%, and
+  the die of 52,521.6 um2 meets its goal of 52,600 um2.
+- The hand-off views of both levels were written by the release build's
+  `make views` and read back (runs/views.rst). Flat timing across the
+  hierarchy passes in both modes at SS, TT and FF (setup +5.0 ps, hold
+  +1.3 ps at FF, +15.4 ps at TT), read with the sign-off's own constraints.
+- After the release, three flow changes went in at the causes of the three
+  misses, each judged on a build of its own and none yet in a full
+  `make signoff` run. The lane's hold repair uses HB1xp67, and a lane
+  built with it reads 61.52% and SIGNOFF PASS (runs/einj_lane_signoff.rst,
+  section 6). At the top, leaf buffers are moved to their sinks after the
+  tree and far stray flops get leaf buffers of their own, and the flow
+  holds the lane scan feeds 15 ps early; at global routing no clock pin
+  then read over 60 ps at TT (38 on the release's placement) and the lane
+  scan feeds had +28.7 ps of hold at FF (runs/einj_top_closure.rst,
+  section 13).
 - The routed-database ECO with new cells (`make eco LEVEL=einj_top ECO=1`)
   routes only the nets that it changed; it routed the lane clean and passed
   the sign-off's routing, drc and lvs there, but its run on the top has not
@@ -67,9 +67,10 @@ from a report, a review or a failing test.
 ## Targets and results
 
 The table gives each target of the specification beside the figure
-measured on the third-pass build: the lane column from its sign-off run
-and the top column from the top's (runs/signoff.csv), and both from the
-project's own checks on the same build (runs/checks, `make checks`).
+measured on the release build of commit cc93607: the lane column from its
+sign-off run and the top column from the top's (runs/signoff.csv), and
+both from the project's own checks on the same build (runs/checks, run by
+its `make signoff`).
 
 | Target (specification) | Limit | Lane (einj_lane) | Top (einj_top) |
 |---|---|---|---|
@@ -93,7 +94,7 @@ project's own checks on the same build (runs/checks, `make checks`).
 | Hold buffers, share of cell area | 8% / 10% | 5.16% | 4.11% |
 | SLVT share of cells | 32% | 3.81% | 7.71% |
 | Layers | M1-M5 / M1-M7 | M1-M5 | M1-M7 |
-| Static IR drop | 1.0% / 2.0% shares, 3% summed | 0.56% | 0.87% (ir group run again, below); summed with the lane 1.43% |
+| Static IR drop | 1.0% / 2.0% shares, 3% summed | 0.56% | 0.87% (estimate: SRAM power as stated); summed with the lane 1.43% |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass |
 | DRC, LVS, antennas | no class beyond a stock block's | pass, pass, none in the kit | pass, pass, none in the kit |
 | Line / branch coverage | 90% | 99.3% / 98.1% | 99.5% / 98.9% |
@@ -105,9 +106,8 @@ project's own checks on the same build (runs/checks, `make checks`).
 
 The top's timing figures come from the sign-off run, which times the lanes
 through their Liberty views; paths through the SRAMs rest on their
-typical-only model and are estimates. The IR figure of the top is from the
-ir group run again with the rewritten feed points (build/signoff/top_ir),
-since the full run failed that group on the stale copy. The three misses
+typical-only model and are estimates, as are the top's power and IR drop,
+which rest on the SRAMs' stated power. The three misses
 (top hold at FF, top clock-pin slew at TT, lane utilization) are listed in
 signoff/pending with their causes and attempts.
 
@@ -124,7 +124,7 @@ signoff/pending with their causes and attempts.
 | flow/ | Tcl flow library and per-level settings, driven by the Makefile |
 | scripts/ | the project's own measurements (utilization, skew, hold share, flat timing, scan shift, X check) |
 | signoff/ | sign-off configuration per level, locked limits, pending list |
-| doc/ | specification, interface, design review, integration notes |
+| doc/ | specification, interface, design review, integration notes, release notes |
 | runs/ | run table, run records, layout pictures and report excerpts |
 
 ## Tools
@@ -153,4 +153,4 @@ views of both levels (`make views`) and runs the project's own checks
 This runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the flow of einj_lane through global placement with its floorplan
 check, `signoff run --early` on both levels, and the synthesis of the top.
-`.ci/run` installs what it needs and calls it. On a clean clone of commit 0c76df1 with an empty HOME it passed in 1,622 s (27 min) on this machine while an 8-thread detailed route of the top ran beside it at normal priority and CI at nice 10; its own aim is 20 minutes. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
+`.ci/run` installs what it needs and calls it. On a clean clone of commit 7d78d76 with an empty HOME it passed in 1,354 s (23 min) on this machine at nice 10, while an 8-thread detailed route of the top and the release build's views and checks ran beside it; its own aim is 20 minutes. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
