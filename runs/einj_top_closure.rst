@@ -465,6 +465,26 @@ Hold WNS, FF                    +6.3 ps        +3.8 ps
 Hold buffers at the tree        3,379          3,325
 =============================== ============== ==============
 
-The build was not routed: the release build's top route held 22 GB of the
-machine's 47 GB, and two routes of the top do not fit. The next full build
-gives the sign-off's figures.
+The build was then routed (8 threads, beside the release build's views and
+checks), taken through the Vt swap stage (347 swaps) and final, and the
+sign-off's slack and clocks groups were run on it alone
+(``signoff run --only slack,clocks``). Both passed every timing item; they
+failed only because the listed rows no longer had a miss under them::
+
+    fail pending/*: nothing fails under the pending row einj_top:slack: remove the row
+    fail pending/*: nothing fails under the pending row einj_top:clocks: remove the row
+
+=============================== ============== ==============
+Sign-off figure                 This build     Release 1.0
+=============================== ============== ==============
+Setup WNS, func SS              +6.4 ps        +5.0 ps
+Hold WNS, FF (both modes)       +5.1 ps        -1.3 ps
+Hold WNS, TT                    +13.4 ps       +15.4 ps
+Clock pin slew, TT (worst)      50.0 ps        81.7 ps
+Clock pins over 60 ps           0              27
+=============================== ============== ==============
+
+Both rows were removed from signoff/pending. This build used the third
+pass's lane views, not the lane with HB1xp67, and its other sign-off groups
+(routing, drc, lvs, ir and the rest) and the project's own checks were not
+run on it; the next full ``make signoff`` gives them.

@@ -47,6 +47,7 @@ lane, delay cell HB1xp67     signoff      +7.4       0       +9.4 (FF)  0       
 top, leaves at their sinks   global route +13.2      0       +6.3 (FF)  0        -     -          einj_top_closure.rst
 release 1.0, lane            signoff      +6.2       0       +9.9 (FF)  0        0     3,573      doc/release.rst
 release 1.0, top             signoff      +5.0       0       -1.3 (FF)  0        0     9,444      doc/release.rst
+top, leaves at their sinks   timing only  +6.4       0       +5.1 (FF)  0        -     -          einj_top_closure.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The

@@ -49,8 +49,11 @@ it.
   tree and far stray flops get leaf buffers of their own, and the flow
   holds the lane scan feeds 15 ps early; at global routing no clock pin
   then read over 60 ps at TT (38 on the release's placement) and the lane
-  scan feeds had +28.7 ps of hold at FF (runs/einj_top_closure.rst,
-  section 13).
+  scan feeds had +28.7 ps of hold at FF. That top, routed on the release's
+  lane views, passed the sign-off's slack and clocks groups run alone
+  (setup +6.4 ps, hold +5.1 ps at FF, worst clock-pin slew 50.0 ps), so
+  both rows left signoff/pending; its other groups were not run
+  (runs/einj_top_closure.rst, section 13).
 - The routed-database ECO with new cells (`make eco LEVEL=einj_top ECO=1`)
   routes only the nets that it changed; it routed the lane clean and passed
   the sign-off's routing, drc and lvs there, but its run on the top has not
