@@ -86,7 +86,7 @@ Power, workload at TT           11.1 mW          56.7 mW
 ==============
 
 The open items of the release are given in the following table, each with
-its cause. They are listed in signoff/pending with their attempts.
+its cause. They were listed in signoff/pending with their attempts at the release commit.
 
 =========================== ================================================
 Item                        Cause
@@ -126,3 +126,8 @@ in a full ``make signoff`` run.
   the release's placement).
 - The flow holds the lane scan feeds 15 ps early, which gave them +28.7 ps
   of hold at FF at global routing (runs/einj_top_closure.rst, section 13).
+
+A top routed with the last two changes, on the release's lane views,
+passed the sign-off's slack and clocks groups run alone (setup +6.4 ps,
+hold +5.1 ps at FF, worst clock pin slew 50.0 ps), and its two rows left
+signoff/pending. Its other groups were not run.
