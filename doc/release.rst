@@ -131,3 +131,26 @@ A top routed with the last two changes, on the release's lane views,
 passed the sign-off's slack and clocks groups run alone (setup +6.4 ps,
 hold +5.1 ps at FF, worst clock pin slew 50.0 ps), and its two rows left
 signoff/pending. Its other groups were not run.
+
+6 Full Build at Commit 7fb4324
+==============================
+
+The three changes of section 5 were built together by one ``make signoff``
+from a clean checkout of commit 7fb4324 (runs/einj_top_closure.rst,
+section 14). The following table gives its verdicts. No release was made
+from it, since the top did not pass.
+
+========= ===================================================================
+Level     signoff run (make signoff)
+========= ===================================================================
+einj_lane SIGNOFF PASS, 28 groups passed (setup +7.4 ps, hold +9.4 ps at FF,
+          utilization 61.52%)
+einj_top  SIGNOFF FAIL, 28 groups passed, clocks failed (135.3 ps of clock
+          pin slew at TT on 6 pins; setup +5.1 ps, hold +4.5 ps at FF)
+========= ===================================================================
+
+The project's own checks on that build passed except the core_clk skew
+across the hierarchy (121.6 ps against 100 ps) and flat hold at SS
+(-0.8 ps). The release's hold miss and its 27 slow clock pins are gone. The six pins
+of this build sat on clock nets that the tree step's stray search did not
+look at, and that step has been changed since.

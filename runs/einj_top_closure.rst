@@ -488,3 +488,82 @@ Both rows were removed from signoff/pending. This build used the third
 pass's lane views, not the lane with HB1xp67, and its other sign-off groups
 (routing, drc, lvs, ir and the rest) and the project's own checks were not
 run on it; the next full ``make signoff`` gives them.
+
+14 Full Build at Commit 7fb4324
+===============================
+
+``make signoff`` was run from a clean clone with an empty build folder
+under /var/cache, 8 threads for each level's flow. It was started at
+commit d908b28. During the lane's detailed route, before any sign-off
+step, the checkout was moved forward to commit 7fb4324, whose only change
+is runs/signoff.csv (the top's layout, routing and power figures recorded
+from the routed build of section 13), so that the record check compares
+this build with the present flow and not with release 1.0. The lane came
+out equal to the scratch build of runs/einj_lane_signoff.rst, section 6,
+in every figure.
+
+The lane read SIGNOFF PASS (28 groups). The top read SIGNOFF FAIL with 28
+groups passed and clocks failed::
+
+    FAIL  clocks       14 of 16 items passed, 1056 s
+            fail slew/func/TT: 135.29 ps (at most 60), u_merge.word_data[17]$_DFF_P_/CLK; 6 of 11766 pins over
+            fail slew/shift/TT: 135.29 ps (at most 60), u_merge.word_data[17]$_DFF_P_/CLK; 6 of 11766 pins over
+    SIGNOFF FAIL einj_top (not signed off): 28 passed; failed: clocks
+
+Setup, hold and every other group passed: setup +5.1 ps at SS, hold +4.5
+ps at FF and +10.9 ps at TT, routing, drc and lvs clean, IR drop 1.14%.
+
+The six pins are five record merge flops and one APB synchronizer flop.
+Three merge flops (word_data[1], [17], [21]) hang on net10203, which a
+BUFx16f named wire10204 drives, together with five leaf buffers; the net
+runs from (5.5, 131) um to (37.8, 216.7) um. Two more (word_data[56],
+[58]) hang on net10204 behind max_length10205. Both buffers were already in
+the tree step's database: the tree builder's own repair of long clock nets
+(``clock_tree_synthesis -repair_clock_nets``) split two level-5 branches
+with them, and the stray-flop search after the tree looked only at nets
+driven by the tree's clkbuf_* buffers, so these five flops stayed on a
+branch. The routed build of section 13 had no flop below such a buffer,
+since the placement there was a different one.
+
+The pclk tree has no sink clusters, and its last level
+(clkbuf_3_6_0_pclk, clkbuf_3_7_0_pclk) drives up to 11 flops. Three APB
+synchronizer flops by the south pins sit 50 um from their buffer, and one
+of them read over 60 ps in the placement estimate.
+
+Two changes went into the tree step (flow/einj_top/cts_post.tcl and
+clock_sinks.tcl):
+
+- The stray search takes every buffer of the ungated register tree, not
+  only clkbuf_*, as the routed-database ECO already did.
+- Clock pins more than 25 um from the buffer of their leaf net get a
+  BUFx12 of their own on the leaf buffer's parent net, one for each group
+  within 15 um, so that their depth in the tree stays the same.
+
+They were applied to this build's tree database (4_cts.odb) and the clock
+pins were read at TT with placement parasitics, as in section 13. The
+following table gives the estimate before and after.
+
+=============================== ============== ==============
+Placement estimate, TT          After          Before
+=============================== ============== ==============
+Clock pins over 60 ps           0              6
+Clock pins over 50 ps           0              8
+Worst clock pin slew            37.3 ps        174.7 ps
+Stray flops given a leaf        3              -
+Far pclk pins given a leaf      3              -
+pclk setup skew (estimate)      11.4 ps        24.2 ps
+=============================== ============== ==============
+
+The same six pins failed in sign-off, so the estimate names the right
+nets.
+
+The project's own checks (``make checks``, runs/checks) passed except two.
+The core_clk skew across the hierarchy read 121.6 ps against 100 ps, with
+its latest sink (505.3 ps) at u_merge.word_data[57], a merge flop behind
+one of the split branch nets; release 1.0 read 70.0 ps. Flat hold at SS
+read -0.8 ps on enc0_data[6] into u_lane0's input register, in both modes,
+while the top's own sign-off passed hold there through the lane's view;
+its cause has not been read yet. Flat hold at TT passed at +4.0 ps, and
+the hold-buffer share read 4.21% in the lane and 4.38% at the top. The top has not yet been routed with these changes, and
+einj_top:clocks is listed again in signoff/pending with this build's
+figure.

@@ -122,11 +122,21 @@ proc hang_stray_sinks {clock pattern {reach 15.0}} {
         }
     }
 
-    # Far pins in groups of one branch net, each within reach of its first
+    own_leaf_buffers [lmap iterm $far {list $iterm [$iterm getNet]}] $limit
+    return $moved
+}
+
+# Pins in groups of one source net, each within limit (dbu) of its first
+# pin, each group on a BUFx12 of its own that the source net drives. The
+# buffer is made in the database, since insert_buffer stops on the
+# parasitics that the tree step has estimated (EST-0104). Entries are
+# {iterm source_net}.
+proc own_leaf_buffers {entries limit} {
+    set block [ord::get_db_block]
     set groups {}
-    foreach iterm $far {
+    foreach entry $entries {
+        lassign $entry iterm net
         lassign [$iterm getAvgXY] found x y
-        set net [$iterm getNet]
         set joined 0
         for {set index 0} {$index < [llength $groups]} {incr index} {
             lassign [lindex $groups $index] group_net group_x group_y pins
@@ -142,8 +152,6 @@ proc hang_stray_sinks {clock pattern {reach 15.0}} {
         }
     }
 
-    # The buffer is made in the database, since insert_buffer stops on the
-    # parasitics that the tree step has estimated (EST-0104).
     set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
     set index 0
     foreach group $groups {
@@ -172,7 +180,50 @@ proc hang_stray_sinks {clock pattern {reach 15.0}} {
     if {[llength $groups]} {
         global_connect
     }
-    return $moved
+}
+
+# Flop clock pins further than reach um from the buffer of their leaf net.
+# A small tree (pclk) has no sink clusters, and its last level can keep a
+# flop 50 um from its buffer: two APB synchronizer flops by the south pins
+# read over 60 ps of clock pin slew at TT at global routing. Such pins get a
+# leaf buffer of their own beside the leaf's, on the same parent net, so
+# that their depth in the tree stays the same. Returns the number of pins.
+proc split_far_sinks {clock {reach 25.0}} {
+    set block [ord::get_db_block]
+    set root [register_root $clock]
+    set limit [ord::microns_to_dbu $reach]
+    set far {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set pins {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+                lappend pins $iterm
+            }
+        }
+        if {!$leaf || ![llength $pins] || ![ungated_leaf $net $root]} {
+            continue
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+        foreach iterm $pins {
+            lappend far [list $iterm $parent]
+        }
+    }
+    own_leaf_buffers $far [ord::microns_to_dbu 15.0]
+    return [llength $far]
 }
 
 # Leaf buffers (every sink something other than a buffer) further than

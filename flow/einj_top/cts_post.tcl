@@ -16,9 +16,13 @@ foreach entry $::sram_clock_pins {
 # The tree builder leaves a few flops on the branch nets between its levels.
 # Such a branch can run 100 um along the east column, where the flops saw
 # 167 ps of clock slew and arrived 66 ps after the other port registers.
-# They join the nearest leaf as well.
+# They join the nearest leaf as well. The tree builder's own repair of long
+# clock nets can also split a branch with a wire buffer (wire*), and three
+# record merge flops left below one read 135 ps of clock pin slew at TT in
+# sign-off, so every buffer of the ungated tree is searched, not only the
+# tree's clkbuf_* buffers.
 foreach clock {core_clk pclk} {
-    hang_stray_sinks $clock clkbuf_*
+    hang_stray_sinks $clock *
 }
 
 # The tree builder puts a leaf buffer at its branch point, and where that
@@ -28,6 +32,9 @@ foreach clock {core_clk pclk} {
 # table read 81.7 ps of clock pin slew at TT. Each leaf buffer is moved to
 # the median of its sinks before timing is repaired.
 puts "Leaf buffers moved to their sinks: [center_leaf_buffers clkbuf_* 5.0]"
+foreach clock {core_clk pclk} {
+    puts "$clock pins far from their leaf buffer: [split_far_sinks $clock]"
+}
 detailed_placement
 
 # Port budgets again, now against the tree's mean arrival

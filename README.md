@@ -17,43 +17,31 @@ coloured by unit, the six SRAMs and the pins on the die edge.
 
 ## Status
 
-Release 1.0 is commit cc93607, and it is **not signed off**. `make signoff`
-ran once from a clean checkout of that commit with an empty build folder
-(5 h 18 min on this machine), and `signoff run --release` was then run on
-each level against that build (doc/release.rst). Every sign-off figure of
-the release build equals the one recorded for the same commit's earlier
-stage-by-stage build (runs/signoff.csv), and the figures below come from
-it.
+The design is **not signed off**. The latest full build is commit 7fb4324:
+`make signoff` ran once from a clean checkout with an empty build folder
+(runs/einj_top_closure.rst, section 14), and the table below comes from it.
 
-- einj_lane is **signed off**: SIGNOFF PASS in the build's own run and in
-  the release run (setup +6.2 ps, hold +9.9 ps at FF, die 6,256.6 um2
-  against the goal of 6,260 um2). Its own utilization check reads 62.19%
-  against 62%, a listed miss (signoff/pending, utilization).
-- einj_top is **not signed off**. The build's run reads SIGNOFF OPEN with
-  27 groups passed and slack and clocks open as listed items; the release
-  run, in which a listed item fails, reads SIGNOFF FAIL on the same two.
-  Hold misses by 1.3 ps at FF on one scan input (scan_in[11] into
-  u_lane1), and 27 flops of the log lanes' gated entry clocks read 81.7 ps
-  of clock-pin slew at TT (limit 60 ps). Setup is met at every corner
-  (+5.0 ps at SS) after the Vt swap stage, IR drop passes at 0.87%, and
-  the die of 52,521.6 um2 meets its goal of 52,600 um2.
-- The hand-off views of both levels were written by the release build's
-  `make views` and read back (runs/views.rst). Flat timing across the
-  hierarchy passes in both modes at SS, TT and FF (setup +5.0 ps, hold
-  +1.3 ps at FF, +15.4 ps at TT), read with the sign-off's own constraints.
-- After the release, three flow changes went in at the causes of the three
-  misses, each judged on a build of its own and none yet in a full
-  `make signoff` run. The lane's hold repair uses HB1xp67, and a lane
-  built with it reads 61.52% and SIGNOFF PASS (runs/einj_lane_signoff.rst,
-  section 6). At the top, leaf buffers are moved to their sinks after the
-  tree and far stray flops get leaf buffers of their own, and the flow
-  holds the lane scan feeds 15 ps early; at global routing no clock pin
-  then read over 60 ps at TT (38 on the release's placement) and the lane
-  scan feeds had +28.7 ps of hold at FF. That top, routed on the release's
-  lane views, passed the sign-off's slack and clocks groups run alone
-  (setup +6.4 ps, hold +5.1 ps at FF, worst clock-pin slew 50.0 ps), so
-  both rows left signoff/pending; its other groups were not run
-  (runs/einj_top_closure.rst, section 13).
+- einj_lane is **signed off**: SIGNOFF PASS (28 groups), setup +7.4 ps at
+  SS, hold +9.4 ps at FF, die 6,256.6 um2 against the goal of 6,260 um2,
+  utilization 61.52% against 62%. The lane's hold repair now uses
+  HB1xp67.
+- einj_top is **not signed off**: SIGNOFF FAIL with 28 groups passed and
+  clocks failed. Six clock pins read up to 135.3 ps of slew at TT (limit
+  60 ps). Five are record merge flops left on two core_clk branch nets
+  that the tree builder's own repair of long clock nets had split with a
+  buffer, and one is an APB synchronizer flop 50 um from its pclk buffer.
+  Setup (+5.1 ps at SS), hold (+4.5 ps at FF, +10.9 ps at TT), routing,
+  DRC, LVS and IR drop (1.14%) pass, and the die of 52,521.6 um2 meets its
+  goal of 52,600 um2.
+- The tree step has since been changed at that cause: the stray-flop
+  search takes every buffer of the register tree, and clock pins far from
+  their leaf buffer get a leaf buffer of their own. On this build's tree
+  database the placement estimate at TT went from 6 pins over 60 ps
+  (worst 174.7 ps) to none (worst 37.3 ps). The top has not been routed
+  with it, so einj_top:clocks is listed in signoff/pending.
+- Release 1.0 is commit cc93607 (doc/release.rst). Its lane is signed off
+  and its top is not (hold -1.3 ps at FF and 81.7 ps of clock pin slew,
+  both fixed in this build).
 - The routed-database ECO with new cells (`make eco LEVEL=einj_top ECO=1`)
   routes only the nets that it changed; it routed the lane clean and passed
   the sign-off's routing, drc and lvs there, but its run on the top has not
@@ -70,7 +58,7 @@ from a report, a review or a failing test.
 ## Targets and results
 
 The table gives each target of the specification beside the figure
-measured on the release build of commit cc93607: the lane column from its
+measured on the full build of commit 7fb4324: the lane column from its
 sign-off run and the top column from the top's (runs/signoff.csv), and
 both from the project's own checks on the same build (runs/checks, run by
 its `make signoff`).
@@ -78,26 +66,26 @@ its `make signoff`).
 | Target (specification) | Limit | Lane (einj_lane) | Top (einj_top) |
 |---|---|---|---|
 | Die area (goal at RTL freeze) | 6,260 / 52,600 um2 | 6,256.6 um2 | 52,521.6 um2 |
-| Lane clock, 941 ps, setup at SS | 0 ps | +6.2 ps (whole lane) | met (serdes and encoder ports within the top's +5.0 ps) |
-| Core clock, 1,000 ps, setup at SS | 0 ps | met (in the lane's +6.2 ps) | +5.0 ps (worst of all clocks) |
-| pclk, 5,000 ps, setup at SS | 0 ps | - | met (within +5.0 ps) |
-| Shift mode, 10 ns, setup at SS | 0 ps | +334.6 ps | +473.2 ps |
-| Hold at TT / FF | 0 ps | +19.2 / +9.9 ps | +15.4 / -1.3 ps (miss, listed: one scan input) |
-| Clock-pin slew at TT | 60 ps | 32.5 ps | 81.7 ps on 27 pins (miss, listed) |
-| Hold at TT, flat across the hierarchy, both modes | 0 ps | - | +15.4 ps (both modes) |
-| Flat timing, setup / hold, all corners and modes | 0 ps | - | +5.0 / +1.3 ps |
-| Insertion delay, lane clocks | 600 ps | 273.1 ps (lane_clk) | 275.3 to 277.5 ps (flat, four copies) |
-| Insertion delay, core_clk | 600 ps | - | 464.0 ps (flat) |
-| Insertion delay, pclk | 350 ps | - | 116.8 ps |
-| Skew inside a lane | 80 ps | 27.3 ps | 27.4 ps (flat, each copy) |
-| core_clk skew across the hierarchy | 100 ps | - | 70.0 ps |
-| Gray pointer skew | 900 ps | 40.8 ps | - |
-| Partition utilization | 62% | 62.19% (miss, listed) | - |
+| Lane clock, 941 ps, setup at SS | 0 ps | +7.4 ps (whole lane) | met (serdes and encoder ports within the top's +5.1 ps) |
+| Core clock, 1,000 ps, setup at SS | 0 ps | met (in the lane's +7.4 ps) | +5.1 ps (worst of all clocks) |
+| pclk, 5,000 ps, setup at SS | 0 ps | - | met (within +5.1 ps) |
+| Shift mode, 10 ns, setup at SS | 0 ps | +334.3 ps | +496.3 ps |
+| Hold at TT / FF | 0 ps | +19.8 / +9.4 ps | +10.9 / +4.5 ps |
+| Clock-pin slew at TT | 60 ps | 34.3 ps | 135.3 ps on 6 pins (miss, listed) |
+| Hold at TT, flat across the hierarchy, both modes | 0 ps | - | +4.0 ps (both modes) |
+| Flat timing, setup / hold, all corners and modes | 0 ps | - | +5.1 / -0.8 ps (hold miss at SS, listed) |
+| Insertion delay, lane clocks | 600 ps | 274.9 ps (lane_clk) | 277.2 to 279.3 ps (flat, four copies) |
+| Insertion delay, core_clk | 600 ps | - | 505.3 ps (flat) |
+| Insertion delay, pclk | 350 ps | - | 125.7 ps |
+| Skew inside a lane | 80 ps | 31.1 ps | 31.1 ps (flat, each copy) |
+| core_clk skew across the hierarchy | 100 ps | - | 121.6 ps (miss, listed) |
+| Gray pointer skew | 900 ps | 44.4 ps | - |
+| Partition utilization | 62% | 61.52% | - |
 | Channels between partitions | 10 um | - | 4.32 um |
-| Hold buffers, share of cell area | 8% / 10% | 5.16% | 4.11% |
-| SLVT share of cells | 32% | 3.81% | 7.71% |
+| Hold buffers, share of cell area | 8% / 10% | 4.21% | 4.38% |
+| SLVT share of cells | 32% | 3.82% | 7.43% |
 | Layers | M1-M5 / M1-M7 | M1-M5 | M1-M7 |
-| Static IR drop | 1.0% / 2.0% shares, 3% summed | 0.56% | 0.87% (estimate: SRAM power as stated); summed with the lane 1.43% |
+| Static IR drop | 1.0% / 2.0% shares, 3% summed | 0.56% | 1.14% (estimate: SRAM power as stated); summed with the lane 1.70% |
 | Slew, capacitance, fanout | Liberty and SDC | pass | pass |
 | DRC, LVS, antennas | no class beyond a stock block's | pass, pass, none in the kit | pass, pass, none in the kit |
 | Line / branch coverage | 90% | 99.3% / 98.1% | 99.5% / 98.9% |
@@ -110,9 +98,12 @@ its `make signoff`).
 The top's timing figures come from the sign-off run, which times the lanes
 through their Liberty views; paths through the SRAMs rest on their
 typical-only model and are estimates, as are the top's power and IR drop,
-which rest on the SRAMs' stated power. The three misses
-(top hold at FF, top clock-pin slew at TT, lane utilization) are listed in
-signoff/pending with their causes and attempts.
+which rest on the SRAMs' stated power. The three misses of the top
+(clock-pin slew at TT, core_clk skew across the hierarchy, flat hold at
+SS) are listed in signoff/pending with their causes. The latest core_clk
+sink (505.3 ps) is one of the record merge flops behind the split branch
+nets of the clock-pin slew miss. The floorplan check's placed-utilization
+ceiling is listed there as well.
 
 ## Layout of the repository
 
@@ -156,4 +147,4 @@ views of both levels (`make views`) and runs the project's own checks
 This runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the flow of einj_lane through global placement with its floorplan
 check, `signoff run --early` on both levels, and the synthesis of the top.
-`.ci/run` installs what it needs and calls it. On a clean clone of commit 7d78d76 with an empty HOME it passed in 1,354 s (23 min) on this machine at nice 10, while an 8-thread detailed route of the top and the release build's views and checks ran beside it; its own aim is 20 minutes. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
+`.ci/run` installs what it needs and calls it. On a clean clone of commit 7fb4324 with an empty HOME it passed in 1,580 s (26 min) on this machine at nice 10, while the placement and clock tree of a full 8-thread build ran beside it; its own aim is 20 minutes. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
