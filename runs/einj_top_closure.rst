@@ -557,6 +557,29 @@ pclk setup skew (estimate)      11.4 ps        24.2 ps
 The same six pins failed in sign-off, so the estimate names the right
 nets.
 
+The top was then built again from this build's placement with the changed
+tree step, through the tree and global routing (4,000 s at 8 threads), on
+the same lane views. The tree step made exactly the moves above and no
+others. The following table gives the global route's figures beside this
+build's.
+
+=============================== ============== ==============
+Global routing                  Changed tree   This build
+=============================== ============== ==============
+Clock pins over 60 ps, TT       0              8
+Worst clock pin slew, TT        44.1 ps        218.6 ps
+Setup WNS, SS (flow)            -3.2 ps        +13.7 ps
+Setup TNS, SS (flow)            -7.8 ps        0
+Hold WNS after repair (flow)    +10.0 ps       +10.0 ps
+Hold buffers added              884            916
+Overflow                        0              0
+=============================== ============== ==============
+
+The setup miss is u_log.g_lane[3].u_lane.read_index[1] into
+u_log.show_entry[31], the log's read mux path of the second pass, on which
+no flop changed its clock. The build has not been routed, so the Vt swap
+stage after routing has not been tried on it.
+
 The project's own checks (``make checks``, runs/checks) passed except two.
 The core_clk skew across the hierarchy read 121.6 ps against 100 ps, with
 its latest sink (505.3 ps) at u_merge.word_data[57], a merge flop behind

@@ -37,8 +37,10 @@ The design is **not signed off**. The latest full build is commit 7fb4324:
   search takes every buffer of the register tree, and clock pins far from
   their leaf buffer get a leaf buffer of their own. On this build's tree
   database the placement estimate at TT went from 6 pins over 60 ps
-  (worst 174.7 ps) to none (worst 37.3 ps). The top has not been routed
-  with it, so einj_top:clocks is listed in signoff/pending.
+  (worst 174.7 ps) to none (worst 37.3 ps), and the top built again
+  through global routing with it read no clock pin over 60 ps (worst 44.1
+  ps) and setup -3.2 ps on the log's read mux path. The top has not been
+  routed with it, so einj_top:clocks is listed in signoff/pending.
 - Release 1.0 is commit cc93607 (doc/release.rst). Its lane is signed off
   and its top is not (hold -1.3 ps at FF and 81.7 ps of clock pin slew,
   both fixed in this build).
