@@ -231,17 +231,23 @@ include flow/views.mk
 # then the sign-off of each level, the hand-off views of both levels (their
 # SPEF is the sign-off's extraction) and the project's own checks. The top's
 # feed points are copied from its floorplan first, since sign-off reads the
-# committed copy and a new outline moves the straps. A failing
-# step does not stop the rest, and the target fails if any did.
+# committed copy and a new outline moves the straps. The lane's sign-off runs
+# beside the top's layout, and the hand-off views beside the checks, since
+# neither reads what the other writes; their output follows once they end.
+# A failing step does not stop the rest, and the target fails if any did.
+SIGNOFF_LOGS = build/make_signoff
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds LEVEL=einj_lane
 	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory gds LEVEL=einj_top
-	$(MAKE) --no-print-directory sources-top
-	@failed=0; \
-	signoff run signoff/einj_lane.toml || failed=1; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	signoff run signoff/einj_lane.toml > $(SIGNOFF_LOGS)/signoff_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory gds LEVEL=einj_top && $(MAKE) --no-print-directory sources-top; top=$$?; \
+	wait $$lane || failed=1; cat $(SIGNOFF_LOGS)/signoff_lane.log; \
+	if [ $$top -ne 0 ]; then echo "make signoff: the top's layout failed"; exit 1; fi; \
 	signoff run signoff/einj_top.toml || failed=1; \
-	$(MAKE) --no-print-directory views || failed=1; \
+	$(MAKE) --no-print-directory views > $(SIGNOFF_LOGS)/views.log 2>&1 & views=$$!; \
 	$(MAKE) --no-print-directory checks || failed=1; \
+	wait $$views || failed=1; cat $(SIGNOFF_LOGS)/views.log; \
 	exit $$failed

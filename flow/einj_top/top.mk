@@ -40,10 +40,19 @@ $(LANE_LEF): $(LANE_SOURCE) flow/einj_top/lane_lef.tcl
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/einj_top/lane_lef.tcl RUN_LOG_NAME_STEM=view_lef \
 	    VIEW_DB=$(abspath $(LANE_SOURCE)) VIEW_OUT=$(abspath $@)
 
+# The input slews under the lane SDC's drivers, one session a corner
+.PRECIOUS: $(LANE_VIEWS)/slews_%.sdc
+$(LANE_VIEWS)/slews_%.sdc: $(LANE_SOURCE) constraints/einj_lane_func.sdc flow/einj_top/lane_slews.tcl
+	@mkdir -p $(@D)
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/einj_top/lane_slews.tcl RUN_LOG_NAME_STEM=view_slews_$* \
+	    VIEW_CORNER=$* VIEW_DB=$(abspath $(LANE_SOURCE)) VIEW_DRIVER_SDC=$(CURDIR)/constraints/einj_lane_func.sdc \
+	    VIEW_SPEF=$(if $(LANE_SPEF),$(abspath $(LANE_SPEF))) VIEW_TREE=$(LANE_TREE) VIEW_OUT=$(abspath $@)
+
 # One session a corner
-$(LANE_VIEWS)/einj_lane_%.lib: $(LANE_SOURCE) $(LANE_VIEWS)/views.sdc flow/einj_top/lane_lib.tcl
+$(LANE_VIEWS)/einj_lane_%.lib: $(LANE_SOURCE) $(LANE_VIEWS)/views.sdc $(LANE_VIEWS)/slews_%.sdc flow/einj_top/lane_lib.tcl
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/einj_top/lane_lib.tcl RUN_LOG_NAME_STEM=view_$* \
 	    VIEW_CORNER=$* VIEW_DB=$(abspath $(LANE_SOURCE)) VIEW_SDC=$(abspath $(LANE_VIEWS)/views.sdc) \
+	    VIEW_SLEWS=$(abspath $(LANE_VIEWS)/slews_$*.sdc) \
 	    VIEW_SPEF=$(if $(LANE_SPEF),$(abspath $(LANE_SPEF))) VIEW_TREE=$(LANE_TREE) VIEW_OUT=$(abspath $@)
 
 # ----------------------------------------------------------------------------
