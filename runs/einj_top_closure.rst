@@ -590,3 +590,61 @@ its cause has not been read yet. Flat hold at TT passed at +4.0 ps, and
 the hold-buffer share read 4.21% in the lane and 4.38% at the top. The top has not yet been routed with these changes, and
 einj_top:clocks is listed again in signoff/pending with this build's
 figure.
+
+15 Lane Views and the Edge at the Lane's Pins
+=============================================
+
+Flat timing of the full build of section 14 read hold -0.8 ps at SS on
+enc0_data[6] into u_lane0/u_datapath.u_tx_path.data_s0[6], in both modes,
+where the top's own sign-off, which times the lane through its Liberty
+view, read +18.6 ps on the same path (build/signoff/einj_top/timing,
+shift/SS/hold.rpt of that build). The two reports were read side by side:
+
+=============================== ============== ==============
+enc0_data[6], SS, hold          Flat           Top with view
+=============================== ============== ==============
+Arrival at the lane's pin       129.6 ps       130.1 ps
+lane_clk0 at the lane's pin     31.2 ps        26.9 ps
+Slew at the lane's clock pin    59 ps          59 ps
+Hold check from the lane's pin  89.3 ps (*)    74.6 ps
+Slack                           -0.8 ps        +18.6 ps
+=============================== ============== ==============
+
+(*) the lane's clock tree to the flop (228.5 ps) plus its library hold
+time (-23.0 ps), less the lane's data path from its pin (116.2 ps).
+
+The lane's SPEF that the view reads and the sign-off's extraction of the
+lane are the same file apart from the date line, so extraction is not the
+cause. The view is written from a copy of the lane SDC without its
+set_driving_cell lines, since write_timing_model counts a driver's delay
+into every arc. That left every input with an ideal edge, lane_clk and
+core_clk included, and the view's check values are scalars, so the lane's
+clock tree in the view starts 10 ps faster at SS than under the top's
+BUFx4 with its 59 ps edge.
+
+The fix (flow/einj_top/lane_slews.tcl, top.mk): in a session of its own a
+corner, the lane is timed with its own SDC, drivers included, and each
+input's slew is written as set_input_transition, which the view's session
+reads after the SDC without drivers. On the lane database of section 14
+(6_final.spef, the same lanes' views written again in a scratch folder):
+
+=============================== ============== ==============
+einj_lane view                  Before         With slews
+=============================== ============== ==============
+lane_clk slew at the pin, SS    0              62.0 ps
+core_clk slew at the pin, SS    0              35.5 ps
+enc_data[6] hold, SS (rise)     74.6 ps        84.7 ps
+enc_data[6] hold, TT (rise)     56.6 ps        61.5 ps
+enc_data[6] hold, FF (rise)     45.1 ps        47.6 ps
+lane_clk min tree path, SS      194.7 ps       205.5 ps
+=============================== ============== ==============
+
+About 4.6 ps of the 14.7 ps gap at SS remains inside the lane, and the
+clock's arrival at the lane's pin is 4.3 ps later flat than through the
+view's pin capacitance. Neither was traced further. The top's hold repair
+works to a 10 ps margin, which covers what remains only if repair lands at
+its margin; the next full build tells.
+
+make signoff now runs the lane's sign-off beside the top's layout, and the
+hand-off views beside the project's checks; neither pair reads what the
+other writes.

@@ -41,6 +41,12 @@ The design is **not signed off**. The latest full build is commit 7fb4324:
   through global routing with it read no clock pin over 60 ps (worst 44.1
   ps) and setup -3.2 ps on the log's read mux path. The top has not been
   routed with it, so einj_top:clocks is listed in signoff/pending.
+- The flat hold miss at SS comes from the lane's Liberty views, which were
+  written with an ideal edge on every input, lane_clk included: the view's
+  hold check on enc_data[6] read 74.6 ps where flat timing implies 89 ps.
+  The views now take each input's slew under the lane SDC's drivers (84.7
+  ps there; runs/einj_top_closure.rst, section 15). No build has used them
+  yet.
 - Release 1.0 is commit cc93607 (doc/release.rst). Its lane is signed off
   and its top is not (hold -1.3 ps at FF and 81.7 ps of clock pin slew,
   both fixed in this build).
