@@ -2,8 +2,11 @@
 # global_route_pre.tcl : top level, before global routing
 # ============================================================================
 
-# Clock nets on M4 and M5, as the tree was sized for
-set_routing_layers -clock M4-M5
+# Clock nets on M4 to M6. The SRAMs block M1 to M4, so on M4 and M5 alone a
+# clock net that crosses one in x goes round it: on the build of commit
+# ed09a94 a level-2 core_clk net across the log SRAMs then read 213 ps into
+# its far leaf buffer at SS, against 46 ps with M6 open to it.
+set_routing_layers -clock M4-M6
 
 # Clock nets keep the tree's buffers. On the second pass, repair after
 # global routing put a max_length buffer (BUFx16f) on a level-5 tree net
