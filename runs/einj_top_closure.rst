@@ -648,3 +648,62 @@ its margin; the next full build tells.
 make signoff now runs the lane's sign-off beside the top's layout, and the
 hand-off views beside the project's checks; neither pair reads what the
 other writes.
+
+16 Full Build at Commit ed09a94: Global Routing
+==============================================
+
+``make signoff`` was started from a clean clone of commit ed09a94 (the
+lane views of section 15, and the sign-off steps run side by side) with an
+empty build folder under /var/cache, 8 threads a level. The lane built,
+wrote its views and passed its sign-off beside the top's layout: SIGNOFF
+PASS with the same figures as section 14 (setup +7.4 ps, hold +9.4 ps at
+FF, cell area 3,534.3 um2), since nothing of the lane's own flow changed.
+
+The top's global routing began timing repair at -185.7 ps, against -79.2
+ps in section 14's build and -69.7 ps in the tree-step trial of section 14,
+and ended at -56.2 ps with TNS -6,003 ps and 1,365 hold buffers (48
+minutes). The build was stopped in detailed routing, since it could not
+meet timing. Its tree database was read again in a session of its own,
+with the flow's global routing and no repair:
+
+- The worst path ran from u_log.g_half[1].g_cw[0].u_builder.row[0] into
+  log SRAM 0's wd_in[59] (-365.7 ps). Its hold buffer hold11742 (HB4xp67)
+  sits west of that SRAM at x = 156.3 um and drives the pin on the SRAM's
+  east edge (x = 174.1 um, orientation MY); the net read 33.5 fF and the
+  buffer 377 ps at SS. Several dozen write-data bits of both log SRAMs read
+  -95 to -110 ps, each through two HB4xp67 in series (290 ps at SS).
+- u_accounting.u_table.sum_b[61] (-185.7 ps in the flow) was launched by a
+  log entry register behind clkbuf_leaf_13_core_clk, which read 213.5 ps at
+  SS. Its parent net clknet_2_1_0_core_clk (9 pins, 106 um half-perimeter,
+  60.4 fF) spans log SRAM 0 in x. The SRAMs block M1 to M4, and the flow
+  held clock nets to M4 and M5, so the net went round the SRAM.
+
+The same session with clock nets on M4 to M6, and on M5 and M6:
+
+=============================== ============== ============== ==============
+Global routing, no repair       M4-M5 (flow)   M4-M6          M5-M6
+=============================== ============== ============== ==============
+Setup WNS, SS                   -365.7 ps      -250.3 ps      -608.2 ps
+Setup TNS, SS                   -54,565 ps     -21,662 ps     -19,309 ps
+clkbuf_leaf_13_core_clk delay   213.5 ps       -              46.4 ps
+Wire length                     596,497 um     588,963 um     599,755 um
+=============================== ============== ============== ==============
+
+M4 to M6 was taken (commit ccff69a): M6 is the lowest horizontal layer
+above the SRAMs' blockages. The flow's global routing stage was then run
+on the build's tree database with it (a scratch build, 6 threads):
+
+=============================== ============== ==============
+Global routing with repair      M4-M5 (build)  M4-M6
+=============================== ============== ==============
+Setup WNS, SS (flow)            -56.2 ps       +14.4 ps
+Setup TNS, SS (flow)            -6,003 ps      0
+Hold WNS (flow)                 +10.0 ps       +10.0 ps
+Hold buffers added              1,365          723
+Overflow                        0              0
+Run time                        48 min         21 min
+=============================== ============== ==============
+
+The write-data bits of the log SRAMs still start far behind at global
+routing; the repair met them here, but the placement of their logic west
+of SRAM 0, away from its pins, was not changed.
