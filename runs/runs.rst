@@ -52,6 +52,9 @@ full build 7fb4324, lane     signoff      +7.4       0       +9.4 (FF)  0       
 full build 7fb4324, top      signoff      +5.1       0       +4.5 (FF)  0        0     9,461      einj_top_closure.rst
 top, stray search widened    clock tree   -          -       -          -        -     -          einj_top_closure.rst
 top, stray search widened    global route -3.2       -7.8    +10.0      0        -     -          einj_top_closure.rst
+full build ed09a94, lane     signoff      +7.4       0       +9.4 (FF)  0        0     3,534      einj_top_closure.rst
+full build ed09a94, top      global route -56.2      -6,003  +10.0      0        -     -          einj_top_closure.rst
+top, clock nets up to M6     global route +14.4      0       +10.0      0        -     -          einj_top_closure.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The
