@@ -39,14 +39,24 @@ The design is **not signed off**. The latest full build is commit 7fb4324:
   database the placement estimate at TT went from 6 pins over 60 ps
   (worst 174.7 ps) to none (worst 37.3 ps), and the top built again
   through global routing with it read no clock pin over 60 ps (worst 44.1
-  ps) and setup -3.2 ps on the log's read mux path. The top has not been
-  routed with it, so einj_top:clocks is listed in signoff/pending.
+  ps). No routed build has used it yet, so einj_top:clocks is listed in
+  signoff/pending.
 - The flat hold miss at SS comes from the lane's Liberty views, which were
   written with an ideal edge on every input, lane_clk included: the view's
   hold check on enc_data[6] read 74.6 ps where flat timing implies 89 ps.
   The views now take each input's slew under the lane SDC's drivers (84.7
-  ps there; runs/einj_top_closure.rst, section 15). No build has used them
-  yet.
+  ps there; runs/einj_top_closure.rst, section 15).
+- A second full build (commit ed09a94, with those views) passed the lane's
+  sign-off again with the same figures, and was stopped in the top's
+  detailed routing: the top's global routing ended at -56.2 ps of setup
+  (TNS -6,003 ps). Clock nets were held to M4 and M5 and the log SRAMs
+  block M1 to M4, so a core_clk net that crosses one went round it (213
+  ps into one leaf buffer at SS). Clock nets may now use
+  M6 (commit ccff69a); the flow's global routing of that build's tree
+  database then met setup (+14.4 ps, TNS 0, hold +10.0 ps with 723 hold
+  buffers, against 1,365). Its detailed routing had not ended at this
+  commit, so no sign-off figure of the top comes from it yet
+  (runs/einj_top_closure.rst, section 16).
 - Release 1.0 is commit cc93607 (doc/release.rst). Its lane is signed off
   and its top is not (hold -1.3 ps at FF and 81.7 ps of clock pin slew,
   both fixed in this build).
@@ -141,10 +151,11 @@ Verilog, KLayout (with its Python module in $PYTHON_EXE) and Python 3.
     make signoff
 
 builds the lane to GDS, writes its views from the routed database (one
-session a corner), builds the top to GDS with the Vt swap stage on its
-routed database, runs `signoff run` on both levels, writes the hand-off
-views of both levels (`make views`) and runs the project's own checks
-(`make checks`). Single stages are
+session a corner, each input at the slew of the lane SDC's drivers),
+builds the top to GDS with the Vt swap stage on its routed database while
+the lane's `signoff run` goes on beside it, runs `signoff run` on the top,
+and writes the hand-off views of both levels (`make views`) beside the
+project's own checks (`make checks`). Single stages are
 `make synth|floorplan|place|cts|grt|route|eco-vt|final|gds LEVEL=einj_lane`
 (or einj_top).
 
@@ -155,4 +166,4 @@ views of both levels (`make views`) and runs the project's own checks
 This runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the flow of einj_lane through global placement with its floorplan
 check, `signoff run --early` on both levels, and the synthesis of the top.
-`.ci/run` installs what it needs and calls it. On a clean clone of commit 7fb4324 with an empty HOME it passed in 1,580 s (26 min) on this machine at nice 10, while the placement and clock tree of a full 8-thread build ran beside it; its own aim is 20 minutes. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
+`.ci/run` installs what it needs and calls it. On a clean clone of commit 9886bc7 with an empty HOME it passed in 1,245 s (21 min) on this machine at nice 5, while the global routing of a full 8-thread build ran beside it; its own aim is 20 minutes. The later commits change only the top's global routing, which CI does not run, and records. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
