@@ -707,3 +707,35 @@ Run time                        48 min         21 min
 The write-data bits of the log SRAMs still start far behind at global
 routing; the repair met them here, but the placement of their logic west
 of SRAM 0, away from its pins, was not changed.
+
+17 Routed Scratch Build with Clock Nets up to M6
+================================================
+
+The global routing database of section 16 (clock nets up to M6) was
+routed, swapped by the Vt stage and finished with the flow's own make
+targets at 8 threads, in a scratch folder: detailed routing ended with 0
+violations and 474,261 um of wire. The Vt swap stage read setup -14.1 ps
+and hold -0.6 ps before its swaps, +5.5 ps after its setup swaps, and
+ended at setup -6.1 ps and hold +4.7 ps after its hold and slew steps (134
+swaps). The flow's final report read -6.09 ps.
+
+``signoff run signoff/einj_top.toml --only clocks,slack`` on it:
+
+=============================== ==============================================
+Group                           Result
+=============================== ==============================================
+clocks                          all 16 measured items pass: clock-pin slew at
+                                TT 43.3 ps worst, 0 of 11,766 pins over 60 ps;
+                                the group failed only because signoff/pending
+                                still listed einj_top:clocks
+slack                           41 of 42 items pass; setup at SS -6.1 ps on 1
+                                of 24,712 endpoints, u_log.g_lane[0].u_lane.
+                                read_index[0] into u_log.show_entry[50]; hold
+                                +5.1 ps at FF, +10.8 ps at TT, +19.1 ps at SS
+=============================== ==============================================
+
+einj_top:clocks left signoff/pending, as the command asks. einj_top:slack
+was listed with this figure: the Vt stage's hold and slew steps gave back
+the setup that its first step had won. The other groups, the project's own
+checks (flat timing among them) and a clean ``make signoff`` were not run
+on this build.

@@ -39,8 +39,7 @@ The design is **not signed off**. The latest full build is commit 7fb4324:
   database the placement estimate at TT went from 6 pins over 60 ps
   (worst 174.7 ps) to none (worst 37.3 ps), and the top built again
   through global routing with it read no clock pin over 60 ps (worst 44.1
-  ps). No routed build has used it yet, so einj_top:clocks is listed in
-  signoff/pending.
+  ps); the routed scratch build below passed clock-pin slew with it.
 - The flat hold miss at SS comes from the lane's Liberty views, which were
   written with an ideal edge on every input, lane_clk included: the view's
   hold check on enc_data[6] read 74.6 ps where flat timing implies 89 ps.
@@ -54,9 +53,13 @@ The design is **not signed off**. The latest full build is commit 7fb4324:
   ps into one leaf buffer at SS). Clock nets may now use
   M6 (commit ccff69a); the flow's global routing of that build's tree
   database then met setup (+14.4 ps, TNS 0, hold +10.0 ps with 723 hold
-  buffers, against 1,365). Its detailed routing had not ended at this
-  commit, so no sign-off figure of the top comes from it yet
-  (runs/einj_top_closure.rst, section 16).
+  buffers, against 1,365). Routed and finished as a scratch build, it
+  passed the sign-off's clocks group (clock-pin slew at TT 43.3 ps worst,
+  no pin over 60 ps), so einj_top:clocks left signoff/pending, and missed
+  setup by 6.1 ps on one log read mux path after the Vt stage's hold and
+  slew steps (einj_top:slack, listed); hold passed (+5.1 ps at FF). Its
+  other groups and the project's checks were not run
+  (runs/einj_top_closure.rst, sections 16 and 17).
 - Release 1.0 is commit cc93607 (doc/release.rst). Its lane is signed off
   and its top is not (hold -1.3 ps at FF and 81.7 ps of clock pin slew,
   both fixed in this build).
