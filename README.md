@@ -119,9 +119,11 @@ its `make signoff`).
 The top's timing figures come from the sign-off run, which times the lanes
 through their Liberty views; paths through the SRAMs rest on their
 typical-only model and are estimates, as are the top's power and IR drop,
-which rest on the SRAMs' stated power. The three misses of the top
-(clock-pin slew at TT, core_clk skew across the hierarchy, flat hold at
-SS) are listed in signoff/pending with their causes. The latest core_clk
+which rest on the SRAMs' stated power. The three misses of the top in
+this build are clock-pin slew at TT, core_clk skew across the hierarchy
+and flat hold at SS. The last two are listed in signoff/pending with their
+causes; clock-pin slew passed on the later routed scratch build and left
+the list, where that build's setup miss (einj_top:slack) took its place. The latest core_clk
 sink (505.3 ps) is one of the record merge flops behind the split branch
 nets of the clock-pin slew miss. The floorplan check's placed-utilization
 ceiling is listed there as well.
