@@ -739,3 +739,28 @@ was listed with this figure: the Vt stage's hold and slew steps gave back
 the setup that its first step had won. The other groups, the project's own
 checks (flat timing among them) and a clean ``make signoff`` were not run
 on this build.
+
+The Vt stage's hold step checked setup only on paths through each swapped
+cell. Its log showed where the rest went: swapping the capture flop
+u_log.show_entry[50] from L to R raised its own setup time, on a path into
+the cell, not through it. The step now also reverts a swap after which the
+design's worst setup falls under the lower of its margin and the figure
+before the swap (flow/common/eco_vt.tcl). Run again on the same routed
+database (extraction, Vt stage and final report; a scratch build):
+
+=============================== ============== ==============
+Vt stage (flow extraction)      Before         With the check
+=============================== ============== ==============
+Setup after the setup step      +5.5 ps        +5.5 ps
+Setup after the hold step       -6.1 ps        +5.5 ps
+Hold after the hold step        +4.7 ps        +4.7 ps
+Hold swaps kept                 60             57
+=============================== ============== ==============
+
+``signoff run signoff/einj_top.toml --only clocks,slack`` on the new final
+database: slack passed all 42 items, setup +5.5 ps at SS (u_log.g_lane[2]
+.u_lane.read_index[1] into u_log.show_entry[38]), hold +5.1 ps at FF and
++10.8 ps at TT; clocks passed every measured item again (43.3 ps worst at
+TT), and failed only on the pending row that this scratch checkout still
+held. einj_top:slack left signoff/pending. The other groups, the project's
+own checks and a clean ``make signoff`` were not run on this build.

@@ -56,6 +56,7 @@ full build ed09a94, lane     signoff      +7.4       0       +9.4 (FF)  0       
 full build ed09a94, top      global route -56.2      -6,003  +10.0      0        -     -          einj_top_closure.rst
 top, clock nets up to M6     global route +14.4      0       +10.0      0        -     -          einj_top_closure.rst
 top, clock nets up to M6     clocks+slack -6.1       -6.1    +5.1 (FF)  0        -     -          einj_top_closure.rst
+top, Vt hold step checked   clocks+slack +5.5       0       +5.1 (FF)  0        -     -          einj_top_closure.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The

@@ -117,11 +117,23 @@ for {set pass 0} {$pass < 20} {incr pass} {
         if {$slower eq ""} {
             continue
         }
+        set before [worst_slack -max]
         replace_cell $cell $slower
         set setup [setup_through $cell]
         if {$setup < $setup_margin} {
             replace_cell $cell $master
             puts [format "ECO hold kept %s %s: setup through it would be %.1f ps" $name $master $setup]
+            continue
+        }
+        # A swap also changes the cell's pin capacitances, and with them its
+        # driver's other loads and, for a flop, its leaf buffer's other
+        # flops. On the routed scratch build of commit ccff69a the swaps of
+        # this step took setup from +5.5 ps to -6.1 ps although no path
+        # through a swapped cell fell under the margin.
+        set after [worst_slack -max]
+        if {$after < min($setup_margin, $before)} {
+            replace_cell $cell $master
+            puts [format "ECO hold kept %s %s: worst setup would be %.1f ps" $name $master $after]
             continue
         }
         incr swaps

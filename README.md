@@ -55,11 +55,13 @@ The design is **not signed off**. The latest full build is commit 7fb4324:
   database then met setup (+14.4 ps, TNS 0, hold +10.0 ps with 723 hold
   buffers, against 1,365). Routed and finished as a scratch build, it
   passed the sign-off's clocks group (clock-pin slew at TT 43.3 ps worst,
-  no pin over 60 ps), so einj_top:clocks left signoff/pending, and missed
-  setup by 6.1 ps on one log read mux path after the Vt stage's hold and
-  slew steps (einj_top:slack, listed); hold passed (+5.1 ps at FF). Its
-  other groups and the project's checks were not run
-  (runs/einj_top_closure.rst, sections 16 and 17).
+  no pin over 60 ps), so einj_top:clocks left signoff/pending. It first
+  missed setup by 6.1 ps after the Vt stage's hold step, which had swapped
+  a capture flop to a slower flavour; that step now also checks the
+  design's worst setup, and the same database then passed the slack group
+  (setup +5.5 ps at SS, hold +5.1 ps at FF). Its other groups and the
+  project's checks were not run (runs/einj_top_closure.rst, sections 16
+  and 17).
 - Release 1.0 is commit cc93607 (doc/release.rst). Its lane is signed off
   and its top is not (hold -1.3 ps at FF and 81.7 ps of clock pin slew,
   both fixed in this build).
@@ -123,7 +125,7 @@ which rest on the SRAMs' stated power. The three misses of the top in
 this build are clock-pin slew at TT, core_clk skew across the hierarchy
 and flat hold at SS. The last two are listed in signoff/pending with their
 causes; clock-pin slew passed on the later routed scratch build and left
-the list, where that build's setup miss (einj_top:slack) took its place. The latest core_clk
+the list. The latest core_clk
 sink (505.3 ps) is one of the record merge flops behind the split branch
 nets of the clock-pin slew miss. The floorplan check's placed-utilization
 ceiling is listed there as well.
