@@ -13,7 +13,9 @@
 # one more delay buffer. This step routes the design globally, times
 # core_clk on that route, and then
 #   - takes out a delay buffer of the tree builder whose every register
-#     below lies in the latest 2% of the top's registers, and
+#     below lies in the latest 2% of the top's registers,
+#   - moves a clock gate with registers in that 2% to a nearer leaf buffer
+#     and drives its registers from its gated tree's root buffer, and
 #   - puts delay buffers in front of each lane's core_clk pin until the
 #     lane's earliest register is no earlier than the top's registers.
 # The flow's global route then routes the changed tree again.
@@ -211,6 +213,184 @@ foreach inst [$cb_block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Late clock gates
+# ----------------------------------------------------------------------------
+# On the routed scratch build of the first attempt the latest core_clk sinks
+# (503 to 515.5 ps against 429.2 ps for the top's earliest) were log builder
+# flops behind clock gates between the log SRAMs. The tree builder had put
+# one gate west of SRAM 0 on a leaf buffer east of it, whose own input net
+# already crosses that SRAM, and every gate drives its 20 to 24 flops
+# through a root buffer and two leaf buffers (about 50 ps at SS). A gate
+# with a register in the top's latest 2% is therefore moved to the nearest
+# leaf buffer of the tree that is no later than its own, when that is 20 um
+# nearer, and its root buffer then drives its flops directly (a BUFx12 on
+# 20 flops, as the tree's leaf buffers drive, reads about 38 ps at SS).
+set cb_regated 0
+set cb_flattened 0
+
+proc cb_distance {a b} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    set dx [expr {([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2}]
+    set dy [expr {([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2}]
+    return [expr {abs($dx) + abs($dy)}]
+}
+
+proc cb_pin_arrival {inst pin} {
+    set sta_pin [get_pins -quiet [$inst getName]/$pin]
+    if {$sta_pin eq ""} {
+        return ""
+    }
+    return [cb_arrival $sta_pin [get_property [get_clocks $::cb_clock] period]]
+}
+
+# Leaf buffers of the tree, whose inputs come from the tree's own levels
+set cb_leaves {}
+foreach inst [$cb_block getInsts] {
+    if {[string match clkbuf_leaf_*_${cb_clock} [$inst getName]]} {
+        lappend cb_leaves $inst
+    }
+}
+
+foreach inst [$cb_block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_in [$inst findITerm CLK]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {[$clock_in getNet] eq "NULL" || $gated eq "NULL"} {
+        continue
+    }
+    set sinks [cb_sinks_below $gated]
+    if {![llength $sinks]} {
+        continue
+    }
+    set latest -1
+    foreach sink $sinks {
+        if {![dict exists $cb_tops $sink]} {
+            set latest -1
+            break
+        }
+        set latest [expr {max($latest, [dict get $cb_tops $sink])}]
+    }
+    if {$latest <= $cb_late} {
+        continue
+    }
+
+    # Nearest leaf buffer that is no later than the gate's own driver
+    set driver [[[$clock_in getNet] getFirstOutput] getInst]
+    set own [cb_pin_arrival $driver Y]
+    set best ""
+    set best_distance [expr {[cb_distance $inst $driver] - 20 * [$cb_block getDbUnitsPerMicron]}]
+    foreach leaf $cb_leaves {
+        if {$leaf eq $driver} {
+            continue
+        }
+        set arrival [cb_pin_arrival $leaf Y]
+        if {$arrival eq "" || $own eq "" || $arrival > $own} {
+            continue
+        }
+        set distance [cb_distance $inst $leaf]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} {
+        set old_net [$clock_in getNet]
+        $clock_in disconnect
+        $clock_in connect [[$best findITerm Y] getNet]
+        # A delay buffer left without loads goes too
+        set loads 0
+        foreach iterm [$old_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads && [string match delaybuf_* [$driver getName]]} {
+            [$driver findITerm A] disconnect
+            [$driver findITerm Y] disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+        }
+        puts [format "Clock balance: %s moved from %s to %s, %d registers below up to %.1f ps" \
+                  [$inst getName] [$driver getName] [$best getName] [llength $sinks] $latest]
+        incr cb_regated
+    }
+
+    # Root buffer straight to the flops, when it drives leaf buffers alone
+    set roots [lmap iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    if {[llength $roots] != 1} {
+        continue
+    }
+    set root [[lindex $roots 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} {
+        continue
+    }
+    set root_net [[$root findITerm Y] getNet]
+    set leaves {}
+    set flops {}
+    set dummies {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set leaf [$iterm getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} {
+            set leaves {}
+            break
+        }
+        lappend leaves $leaf
+        foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set cell [$load getInst]
+            if {[string match INV* [[$cell getMaster] getName]] && [[$cell findITerm Y] getNet] eq "NULL"} {
+                lappend dummies $cell
+            } else {
+                lappend flops $load
+            }
+        }
+    }
+    if {![llength $leaves] || [llength $flops] > 32} {
+        continue
+    }
+    set simple 1
+    foreach load $flops {
+        if {[[$load getMTerm] getSigType] ne "CLOCK"} {
+            set simple 0
+        }
+    }
+    if {!$simple} {
+        continue
+    }
+    # The tree builder's dummy loads balanced the leaf nets that go
+    foreach cell $dummies {
+        odb::dbInst_destroy $cell
+    }
+    foreach leaf $leaves {
+        set leaf_net [[$leaf findITerm Y] getNet]
+        foreach load [$leaf_net getITerms] {
+            if {![$load isOutputSignal]} {
+                $load disconnect
+                $load connect $root_net
+            }
+        }
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm Y] disconnect
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+    puts [format "Clock balance: %s drives %d flops of %s directly, %d leaf buffers taken out" \
+              [$root getName] [llength $flops] [$inst getName] [llength $leaves]]
+    incr cb_flattened
+}
+
+# ----------------------------------------------------------------------------
 # Delay buffers in front of early lane pins
 # ----------------------------------------------------------------------------
 # The four lanes' core_clk pins lie on one vertical line, on leaf nets that
@@ -335,4 +515,4 @@ detailed_placement
 global_route -end_incremental
 cb_estimate
 cb_report after
-puts "Clock balance: $cb_removed delay buffers taken out, $cb_added added"
+puts "Clock balance: $cb_removed delay buffers taken out, $cb_added added, $cb_regated clock gates moved, $cb_flattened gated trees flattened"
