@@ -162,4 +162,4 @@ project's own checks (`make checks`). Single stages are
 This runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the flow of einj_lane through global placement with its floorplan
 check, `signoff run --early` on both levels, and the synthesis of the top.
-`.ci/run` installs what it needs and calls it. The two levels' function checks run side by side (ci.mk). On a clean clone of commit 1575270 with an empty HOME it passed in 1,021 s (17 min) on this machine at nice 5 with nothing else running, within its aim of 20 minutes; with those checks one after the other, commit 4e502a0 took 1,276 s. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
+`.ci/run` installs what it needs and calls it. The two levels' function checks run side by side (ci.mk). On a clean clone of commit dd323e4 with an empty HOME it passed in 964 s (16 min) on this machine at nice 5, beside the tree step of a full build, within its aim of 20 minutes (commit 1575270, with nothing else running: 1,021 s); with those checks one after the other, commit 4e502a0 took 1,276 s. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
