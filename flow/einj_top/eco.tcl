@@ -201,12 +201,19 @@ proc route_changed_nets {route_args} {
             error $message
         }
         foreach {match pin} $pins {
-            set pin [string map {\\ {}} $pin]
+            # The database keeps the escapes of hierarchical names
             set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+            }
             if {$inst ne "NULL"} {
                 set net [[$inst findITerm [file tail $pin]] getNet]
             } else {
-                set net [[$block findBTerm $pin] getNet]
+                set bterm [$block findBTerm [string map {\\ {}} $pin]]
+                if {$bterm eq "NULL"} {
+                    error "DRT-1231 names $pin, which is neither a cell pin nor a port"
+                }
+                set net [$bterm getNet]
             }
             set wire [$net getWire]
             if {$wire ne "NULL"} {
