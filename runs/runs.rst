@@ -62,6 +62,9 @@ full build 9a3db4e, top      signoff      +5.5       0       +5.1 (FF)  0       
 top, core_clk balance        global route +15.0      0       +10.0      0        -     -          einj_top_closure.rst
 top, core_clk balance        clocks+slack +6.4       0       +5.1 (FF)  0        -     -          einj_top_closure.rst
 top, core_clk balance 2      global route +15.0      0       +10.0      0        -     -          einj_top_closure.rst
+top, core_clk balance 3      global route +15.0      0       +10.0      0        -     -          einj_top_closure.rst
+full build dd323e4, lane     signoff      +7.4       0       +9.4 (FF)  0        0     3,534      einj_top_closure.rst
+full build dd323e4, top      signoff      +7.2       0       -7.0 (FF)  0        0     9,434      einj_top_closure.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The

@@ -17,50 +17,45 @@ coloured by unit, the six SRAMs and the pins on the die edge.
 
 ## Status
 
-The design is **not signed off**: the machine's sign-off command passes on
-both levels, and one of the project's own checks does not. The latest full
-build is commit 9a3db4e: `make signoff` ran from a clean checkout with an
-empty build folder (runs/einj_top_closure.rst, section 19), and the table
-below comes from it.
+The design is **not signed off**. The latest full build is commit dd323e4:
+`make signoff` ran from a clean checkout with an empty build folder
+(runs/einj_top_closure.rst, section 21), and the table below comes from
+it. Later commits change the ECO stage, which that build did not run, and
+documents.
 
 - einj_lane: **SIGNOFF PASS** (28 groups), setup +7.4 ps at SS, hold +9.4
   ps at FF, die 6,256.6 um2 against the goal of 6,260 um2, utilization
   61.52% against 62%.
-- einj_top: **SIGNOFF PASS** (29 groups), setup +5.5 ps at SS, hold +5.1
-  ps at FF and +10.8 ps at TT, clock-pin slew at TT 43.3 ps worst (limit 60
-  ps), routing, DRC, LVS and IR drop (0.74%) pass, and the die of 52,521.6
-  um2 meets its goal of 52,600 um2.
-- The project's own checks on the same build pass but for one: core_clk
-  skew across the hierarchy reads 117.9 ps against 100 ps (signoff/pending,
-  clock_tree). The earliest sinks are lane 0's, whose core_clk pin shares a
-  leaf net with lanes 2 and 3 and arrives 37 ps before lane 1's, and the
-  latest are log builder flops behind two clock gates between the log SRAMs,
-  which the tree builder had also put behind a delay buffer. Flat timing,
-  the miss of the previous full build, passes (setup +5.5 ps, hold +2.1 ps
-  at SS, hold at TT +5.8 ps).
-- The top's global routing now balances core_clk on a global route first
-  (commit dbe3c43 and its three fixes): it takes that delay buffer out and
-  gives the early lanes' pins delay buffers up to the latest lane pin.
-  Routed as a scratch build on the same tree database, this first attempt
-  read 114.5 ps: the latest flops came 9.5 ps earlier and the lanes within
-  11 ps of each other, but all four lanes 28 ps before the top's earliest
-  registers (runs/einj_top_closure.rst, sections 18 and 19). The second
-  attempt aligns each lane's earliest register to the top registers' first
-  percentile instead (commit ba613ae); on the global-route estimate the
-  lanes then start inside the top's range, and the global routing stage
-  met setup (+15.0 ps) and hold (+10.0 ps) with 360 hold buffers. It has
-  not been routed.
-- No full build holds the commits after 9a3db4e yet: the clock balance,
-  the Vt stage's slew step that now also checks the worst hold, and the top
-  hand-off views that read their inputs' slews (section 20). The next step
-  is one clean `make signoff` of the latest commit.
+- einj_top: **SIGNOFF FAIL** on three items, each a few ps or one net
+  over, all listed in signoff/pending: hold -7.0 ps at FF on one scan port
+  into lane 3 (scan_in[19]), slew 325.1 ps against 320 ps at FF on one
+  net of 112 loads, and clock-pin slew 74.5 ps against 60 ps at TT on
+  three flops of one log entry leaf. Setup (+7.2 ps at SS), hold at TT
+  (+13.9 ps), routing, DRC, LVS and IR drop (0.74%) pass, and the die of
+  52,521.6 um2 meets its goal of 52,600 um2.
+- core_clk skew across the hierarchy, the miss of the build before, now
+  passes: 71.4 ps against 100 ps (117.9 ps before), with the lanes'
+  registers (443.9 to 481.4 ps) inside the top's (424.8 to 496.2 ps). The
+  top's global routing stage times core_clk on a global route and then
+  takes out a late delay buffer, moves a clock gate that the tree builder
+  had fed across SRAM 0, lets the late log builder gates drive their flops
+  from one buffer, and aligns each lane's earliest register to the top
+  registers' first percentile with delay buffers before its core_clk pin
+  (flow/einj_top/clock_balance.tcl, attempts 1 to 3 in sections 18 to 21).
+- The project's own checks on the same build pass but for flat hold at FF,
+  -0.2 ps on the same scan port path as the top's hold miss.
+- The hold and the slow net are what the routed-database ECO stage
+  repairs (the clock-pin slew is not in its reach, since it leaves clock
+  nets alone). Its repair on this build's routed database met setup, hold
+  and slew on the flow's extraction, and its detailed route then stopped
+  in the retry after the router's DRT-1231, on a cell name with escapes,
+  which commit a72d712 fixes. The ECO stage stays off (`ECO ?= 0`) until
+  its database passes sign-off (runs/einj_top_closure.rst, section 21).
+- The Vt swap stage (`make eco-vt`), which moves no wire, is on for the
+  top. It met setup on the routed database but found no slower cell on
+  the scan port path and no faster one for the slow net's driver.
 - Release 1.0 is commit cc93607 (doc/release.rst). Its lane is signed off
   and its top is not.
-- The routed-database ECO with new cells (`make eco LEVEL=einj_top ECO=1`)
-  routes only the nets that it changed; it routed the lane clean and passed
-  the sign-off's routing, drc and lvs there, but its run on the top has not
-  finished, so it stays off (runs/einj_top_eco.rst). The Vt swap stage
-  (`make eco-vt`), which moves no wire, is on for the top.
 - Weaknesses found and kept: two mutants survive the bench on the top (the
   log builder's stop stuck at 0, and the log's round-robin pointer moving
   while idle). Each changes only what the specification leaves free, so no
@@ -72,7 +67,7 @@ from a report, a review or a failing test.
 ## Targets and results
 
 The table gives each target of the specification beside the figure
-measured on the full build of commit 9a3db4e: the lane column from its
+measured on the full build of commit dd323e4: the lane column from its
 sign-off run and the top column from the top's, and both from the project's
 own checks on the same build (runs/checks, run by its `make signoff`).
 runs/signoff.csv, the sign-off's record, still holds the figures of the
@@ -82,27 +77,27 @@ record group passed on both levels).
 | Target (specification) | Limit | Lane (einj_lane) | Top (einj_top) |
 |---|---|---|---|
 | Die area (goal at RTL freeze) | 6,260 / 52,600 um2 | 6,256.6 um2 | 52,521.6 um2 |
-| Lane clock, 941 ps, setup at SS | 0 ps | +7.4 ps (whole lane) | met (serdes and encoder ports within the top's +5.5 ps) |
-| Core clock, 1,000 ps, setup at SS | 0 ps | met (in the lane's +7.4 ps) | +5.5 ps (worst of all clocks) |
-| pclk, 5,000 ps, setup at SS | 0 ps | - | met (within +5.5 ps) |
-| Shift mode, 10 ns, setup at SS | 0 ps | +334.3 ps | +464.3 ps |
-| Hold at TT / FF | 0 ps | +19.8 / +9.4 ps | +10.8 / +5.1 ps |
-| Clock-pin slew at TT | 60 ps | 34.3 ps | 43.3 ps |
+| Lane clock, 941 ps, setup at SS | 0 ps | +7.4 ps (whole lane) | met (serdes and encoder ports within the top's +7.2 ps) |
+| Core clock, 1,000 ps, setup at SS | 0 ps | met (in the lane's +7.4 ps) | +7.2 ps (worst of all clocks) |
+| pclk, 5,000 ps, setup at SS | 0 ps | - | met (within +7.2 ps) |
+| Shift mode, 10 ns, setup at SS | 0 ps | +334.3 ps | +476.8 ps |
+| Hold at TT / FF | 0 ps | +19.8 / +9.4 ps | +13.9 / -7.0 ps (miss, listed) |
+| Clock-pin slew at TT | 60 ps | 34.3 ps | 74.5 ps (miss, listed) |
 | Hold at TT, flat across the hierarchy, both modes | 0 ps | - | +5.8 ps (both modes) |
-| Flat timing, setup / hold, all corners and modes | 0 ps | - | +5.5 / +2.1 ps |
+| Flat timing, setup / hold, all corners and modes | 0 ps | - | +7.2 / -0.2 ps (miss, listed) |
 | Insertion delay, lane clocks | 600 ps | 274.9 ps (lane_clk) | 277.2 to 279.3 ps (flat, four copies) |
-| Insertion delay, core_clk | 600 ps | - | 525.0 ps (flat) |
-| Insertion delay, pclk | 350 ps | - | 115.1 ps |
+| Insertion delay, core_clk | 600 ps | - | 496.2 ps (flat) |
+| Insertion delay, pclk | 350 ps | - | 114.8 ps |
 | Skew inside a lane | 80 ps | 31.1 ps | 31.1 ps (flat, each copy) |
-| core_clk skew across the hierarchy | 100 ps | - | 117.9 ps (miss, listed) |
+| core_clk skew across the hierarchy | 100 ps | - | 71.4 ps |
 | Gray pointer skew | 900 ps | 44.4 ps | - |
 | Partition utilization | 62% | 61.52% | - |
 | Channels between partitions | 10 um | - | 4.32 um |
-| Hold buffers, share of cell area | 8% / 10% | 4.21% | 4.37% |
+| Hold buffers, share of cell area | 8% / 10% | 4.21% | 4.08% |
 | SLVT share of cells | 32% | 3.82% | 7.59% |
 | Layers | M1-M5 / M1-M7 | M1-M5 | M1-M7 |
 | Static IR drop | 1.0% / 2.0% shares, 3% summed | 0.56% | 0.74% (estimate: SRAM power as stated); summed with the lane 1.29% |
-| Slew, capacitance, fanout | Liberty and SDC | pass | pass |
+| Slew, capacitance, fanout | Liberty and SDC | pass | slew 325.1 ps against 320 ps at FF on one net (miss, listed) |
 | DRC, LVS, antennas | no class beyond a stock block's | pass, pass, none in the kit | pass, pass, none in the kit |
 | Line / branch coverage | 90% | 99.3% / 98.1% | 99.5% / 98.9% |
 | Mutants caught, all / control | 85% / 70% | 90% / 90% | 100% / 90% |
@@ -114,10 +109,11 @@ record group passed on both levels).
 The top's timing figures come from the sign-off run, which times the lanes
 through their Liberty views; paths through the SRAMs rest on their
 typical-only model and are estimates, as are the top's power and IR drop,
-which rest on the SRAMs' stated power. The one miss of this build is
-core_clk skew across the hierarchy, listed in signoff/pending with its
-cause (section 18 of runs/einj_top_closure.rst). The floorplan check's
-placed-utilization ceiling is listed there as well.
+which rest on the SRAMs' stated power. The misses of this build are the
+top's three sign-off items and the flat hold on the same scan port path,
+each listed in signoff/pending with its cause (section 21 of
+runs/einj_top_closure.rst). The floorplan check's placed-utilization
+ceiling is listed there as well.
 
 ## Layout of the repository
 
