@@ -168,7 +168,7 @@ route took 24 minutes on four threads against the flow's 18 on eight.
 Only the routing, drc and lvs groups of sign-off were run on the ECO
 databases, not the full run, so slack, clocks and electrical were not
 judged by sign-off. drc reads the sampled windows that sign-off draws by
-default. The DRT-1231 retry was never exercised, and the lane has no
+default. The DRT-1231 retry was not exercised in these runs (the top's routed database of commit dd323e4 later met it twice, section 21 of the closure record), and the lane has no
 stray clock sinks to move. The trial runs made
 their SPEF in a child session started by eco.tcl with the same four
 commands as extract_spef.tcl. On the lane, extract_spef.tcl run through

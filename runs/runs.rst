@@ -65,6 +65,7 @@ top, core_clk balance 2      global route +15.0      0       +10.0      0       
 top, core_clk balance 3      global route +15.0      0       +10.0      0        -     -          einj_top_closure.rst
 full build dd323e4, lane     signoff      +7.4       0       +9.4 (FF)  0        0     3,534      einj_top_closure.rst
 full build dd323e4, top      signoff      +7.2       0       -7.0 (FF)  0        0     9,434      einj_top_closure.rst
+top ECO on dd323e4's route   ECO route    +7.5       0       +5.1       -        1,532 -          einj_top_closure.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The
@@ -81,6 +82,11 @@ ideal clocks, before any tree.
 top's ECO also counted 0 in the router, and the sign-off run then read 6,234
 corner-spacing and 22,112 minimum-area markers in its routing rules and
 28,177 V1 enclosure markers in its DRC windows, so the stage is off.
+
+The row of the top's ECO on the routed database of commit dd323e4 gives
+the repair's figures on the flow's extraction and the router's count after
+its second pass; the route stopped on DRT-1231 in its third pass and did
+not finish in the session.
 
 2 Notes
 =======

@@ -47,10 +47,12 @@ documents.
 - The hold and the slow net are what the routed-database ECO stage
   repairs (the clock-pin slew is not in its reach, since it leaves clock
   nets alone). Its repair on this build's routed database met setup, hold
-  and slew on the flow's extraction, and its detailed route then stopped
-  in the retry after the router's DRT-1231, on a cell name with escapes,
-  which commit a72d712 fixes. The ECO stage stays off (`ECO ?= 0`) until
-  its database passes sign-off (runs/einj_top_closure.rst, section 21).
+  and slew on the flow's extraction. Its detailed route meets the router's
+  DRT-1231 on kept pins beside new cells, and each retry starts the whole
+  route again (about 20 minutes a pass on 12 threads); the run of commit
+  a72d712, which fixed the retry's cell lookup, met it twice and did not
+  finish in the session. The ECO stage stays off (`ECO ?= 0`) until its
+  database passes sign-off (runs/einj_top_closure.rst, section 21).
 - The Vt swap stage (`make eco-vt`), which moves no wire, is on for the
   top. It met setup on the routed database but found no slower cell on
   the scan port path and no faster one for the slow net's driver.
