@@ -133,11 +133,14 @@ foreach lane $lanes {
     set_input_delay  {*}$outside -max 500 $lane_scan_in
     set_input_delay  {*}$outside -min 0   $lane_scan_in
 
-    # In the flow these feeds are held 15 ps early. Each runs from a port
-    # straight to a partition pin, hold at FF read up to 15 ps worse once
-    # extracted, and no cell on the path had a slower Vt to take it back.
+    # In the flow these feeds are held 35 ps early. Each runs from a port
+    # straight to a partition pin, and no cell on the path has a slower Vt
+    # to take back what extraction reads worse than the global-route
+    # estimate: 15 ps in the second pass, 32 ps on scan_in[19] into lane 3
+    # in the full build of commit dd323e4 (closure record, section 21),
+    # which missed hold at FF by 7.0 ps with 15 ps here.
     if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
-        set_input_delay {*}$outside -min -15 $lane_scan_in
+        set_input_delay {*}$outside -min -35 $lane_scan_in
     }
     set_output_delay {*}$outside -max 200 $lane_scan_out
     set_output_delay {*}$outside -min 0   $lane_scan_out

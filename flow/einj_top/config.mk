@@ -75,10 +75,14 @@ export POST_PDN_TCL       = $(FLOW_DIR)/einj_top/post_pdn.tcl
 export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 
-# Repair keeps slew 35% under the limit. At 20% the second pass still read
+# Repair keeps slew 40% under the limit. At 20% the second pass still read
 # 12 pins over 320 ps at SS once extracted: an INVx1 on a 91 um net into a
 # lane's hist_req pin (359 ps) and a 63-pin BUFx6f net in the log (325 ps).
-export SLEW_MARGIN = 35
+# At 35% the build of commit dd323e4 read one net over at FF, 112 loads on
+# a BUFx10 at 325.1 ps: extraction read it at least 1.56 times the slew
+# that repair allowed on the estimate (the 63-pin net: at least 1.27), so
+# the gap grows with the loads. At 40% that net would read about 300 ps.
+export SLEW_MARGIN = 40
 
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/einj_top/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/einj_top/global_place_post.tcl
