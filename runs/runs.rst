@@ -68,6 +68,8 @@ full build dd323e4, top      signoff      +7.2       0       -7.0 (FF)  0       
 top ECO on dd323e4's route   ECO route    +7.5       0       +5.1       -        1,532 -          einj_top_closure.rst
 full build de79d13, lane     signoff      +7.4       0       +9.4 (FF)  0        0     3,534      einj_top_closure.rst
 full build de79d13, top      signoff      +5.5       0       +1.3 (FF)  0        0     9,479      einj_top_closure.rst
+full build 700ed6f, lane     signoff      +7.4       0       +9.4 (FF)  0        0     3,534      einj_top_closure.rst
+full build 700ed6f, top      signoff      +5.5       0       +1.3 (FF)  0        0     9,479      einj_top_closure.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The

@@ -17,30 +17,25 @@ coloured by unit, the six SRAMs and the pins on the die edge.
 
 ## Status
 
-Both levels meet every target of the specification on the full build of
-commit de79d13, and each has a SIGNOFF PASS on it. `make signoff` ran from a clean checkout with an empty
-build folder (runs/einj_top_closure.rst, section 22), and the table below
-comes from it.
+`make signoff` of commit 700ed6f, run from a clean checkout with an empty
+build folder, read SIGNOFF PASS on einj_lane and on einj_top, and the
+project's own checks on that build all passed, so every target of the
+specification is met on both levels (runs/einj_top_closure.rst, section
+23). The table below comes from that run.
 
 - einj_lane: **SIGNOFF PASS** (28 groups), setup +7.4 ps at SS, hold +9.4
   ps at FF, die 6,256.6 um2 against the goal of 6,260 um2, utilization
   61.52% against 62%.
-- einj_top: that run read SIGNOFF FAIL only because signoff/pending still
-  named the three misses of the build of commit dd323e4 (hold and slew at
-  FF, clock-pin slew at TT), which now pass; the tool failed each row with
-  "nothing fails under the pending row". Commit d32b0f7 removes the rows,
-  and `signoff run signoff/einj_top.toml --record` on the same build then
-  read **SIGNOFF PASS** (28 groups). Setup +5.5 ps at SS, hold +1.3 ps at FF and +6.8 ps
-  at TT, clock-pin slew 45.6 ps at TT, worst slew 220.1 ps at FF, routing,
-  DRC, LVS and IR drop (0.91%) pass, and the die of 52,521.6 um2 meets its
-  goal of 52,600 um2.
-- The project's own checks on the same build all pass (runs/checks):
-  core_clk skew across the hierarchy 82.0 ps against 100 ps, flat timing
-  setup +5.5 ps and hold +1.3 ps at FF and +5.8 ps at TT, scan shift
-  through every chain, and the reset X check.
-- A full `make signoff` of a commit with the corrected pending list has
-  not yet been run; the layout of commit d32b0f7 is that of de79d13, since
-  d32b0f7 changes only signoff/pending.
+- einj_top: **SIGNOFF PASS** (29 groups), setup +5.5 ps at SS, hold +1.3
+  ps at FF and +6.8 ps at TT, clock-pin slew 45.6 ps at TT, worst slew
+  220.1 ps at FF, routing, DRC, LVS and IR drop (0.91%) pass, and the die
+  of 52,521.6 um2 meets its goal of 52,600 um2.
+- `make signoff` took 6 h 35 min on 8 threads a level and exited with
+  status 0.
+- The project's own checks (runs/checks): core_clk skew across the
+  hierarchy 82.0 ps against 100 ps, flat timing setup +5.5 ps and hold
+  +1.3 ps at FF and +5.8 ps at TT in both modes, scan shift through every
+  chain, and the reset X check.
 - signoff/pending holds one row, utilization: the floorplan check's
   placed-utilization ceiling, after three attempts (the measured final
   figure meets the specification's 62%).
@@ -72,13 +67,12 @@ from a report, a review or a failing test.
 ## Targets and results
 
 The table gives each target of the specification beside the figure
-measured on the full build of commit de79d13: the lane column from its
+measured by `make signoff` of commit 700ed6f: the lane column from its
 sign-off run and the top column from the top's, and both from the project's
-own checks on the same build (runs/checks, run by its `make signoff`).
-runs/signoff.csv, the sign-off's record, holds the top's figures of this
-build (written by the run on it with the corrected pending list) and the
-lane's of the build of commit 7fb4324, within whose 2% this build's lane
-lies.
+own checks on the same build (runs/checks). runs/signoff.csv, the
+sign-off's record, was written by earlier runs (the lane's row on the build
+of commit 7fb4324, the top's on the build of commit de79d13), and every
+figure in it equals the one that this build's sign-off reported.
 
 | Target (specification) | Limit | Lane (einj_lane) | Top (einj_top) |
 |---|---|---|---|
@@ -161,4 +155,4 @@ project's own checks (`make checks`). Single stages are
 This runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the flow of einj_lane through global placement with its floorplan
 check, `signoff run --early` on both levels, and the synthesis of the top.
-`.ci/run` installs what it needs and calls it. The two levels' function checks run side by side (ci.mk). On a clean clone of commit de79d13 with an empty HOME it passed in 1,553 s with its processes held to 7 of the machine's 15 cores, beside the lane's layout of a full build; on commit dd323e4 it passed in 964 s (16 min) at nice 5 on all cores, beside the tree step of a full build, within its aim of 20 minutes (commit 1575270, with nothing else running: 1,021 s); with those checks one after the other, commit 4e502a0 took 1,276 s. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
+`.ci/run` installs what it needs and calls it. The two levels' function checks run side by side (ci.mk). On a clean clone of commit 700ed6f with an empty HOME it passed in 1,661 s with its processes held to 7 of the machine's 15 cores, beside the lane's layout of a full build (de79d13 under the same pinning: 1,553 s), which is over its aim of 20 minutes; on commit dd323e4 it passed in 964 s (16 min) at nice 5 on all cores, beside the tree step of a full build, within its aim of 20 minutes (commit 1575270, with nothing else running: 1,021 s); with those checks one after the other, commit 4e502a0 took 1,276 s. The floorplan check reports the lane's listed utilization miss as open and does not fail on it.
