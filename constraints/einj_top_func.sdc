@@ -32,9 +32,15 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAMs have only a typical view, so they get twice the derate
+# The SRAMs have only a typical view (Gallegos-EINJ Specification, sections
+# 7 to 7.2): their cell delays get twice the derate, and their setup and
+# hold checks are taken 10% larger, 55 ps for the Liberty's 50 ps. The check
+# derate is 1.10 for early and late alike, since an early factor below 1
+# would shrink the hold check.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -91,10 +97,12 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Chains 0 to 3 are the top's own, on core_clk. Lane N has chains 4 + 4N to
-# 7 + 4N: the first starts on its core_clk flops and all end on lane_clkN.
-# The ports carry nothing in this mode. They get 500 ps, and the partition
-# 750 ps, which leaves 250 ps for the route between them. Outputs leave
+# Chains 0 to 3 are the top's own: chain 0 opens with the pclk flops of the
+# APB side, chains 1 to 3 with core_clk flops, and all four end on core_clk.
+# Lane N has chains 4 + 4N to 7 + 4N: the first starts on its core_clk flops
+# and all end on lane_clkN. The ports carry nothing in this mode. They get
+# 500 ps, and the partition's scan inputs 600 ps, which leaves 100 ps for
+# the route between them. Outputs leave
 # 200 ps outside, because a lane chain's last flop sits behind the
 # partition's lane_clk tree (about 250 ps at SS), which the budget, counted
 # from the lane clock pin, must carry.

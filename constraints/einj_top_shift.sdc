@@ -34,9 +34,15 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAMs have only a typical view, so they get twice the derate
+# The SRAMs have only a typical view (Gallegos-EINJ Specification, sections
+# 7 to 7.2): their cell delays get twice the derate, and their setup and
+# hold checks are taken 10% larger, 55 ps for the Liberty's 50 ps. The check
+# derate is 1.10 for early and late alike, since an early factor below 1
+# would shrink the hold check.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -83,8 +89,10 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Chains 0 to 3 are the top's own, on core_clk. Lane N has chains 4 + 4N to
-# 7 + 4N: the first starts on its core_clk flops and all end on lane_clkN.
+# Chains 0 to 3 are the top's own: chain 0 opens with the pclk flops of the
+# APB side, chains 1 to 3 with core_clk flops, and all four end on core_clk.
+# Lane N has chains 4 + 4N to 7 + 4N: the first starts on its core_clk flops
+# and all end on lane_clkN. In this mode every clock comes from one source.
 # The tester takes 4000 ps of the 10000 ps shift cycle on each side. The
 # partitions get 5000 ps, which leaves 1000 ps for the route between them.
 set core_outside [at_mean_arrival core_clk]

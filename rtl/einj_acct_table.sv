@@ -189,11 +189,15 @@ module einj_acct_table
   logic [ENTRIES-1:0]             truncated_a;
   logic [ENTRIES-1:0]             truncated_b;
   logic [ENTRIES-1:0][LANES-1:0]  complete_lanes;
+  logic [ENTRIES-1:0][LANES-1:0]  stored_lanes;
+  logic [ENTRIES-1:0]             twice;
   logic [ENTRIES-1:0][9:0]        next_sum_a;
   logic [ENTRIES-1:0][9:0]        next_sum_b;
   logic [ENTRIES-1:0]             next_truncated_a;
   logic [ENTRIES-1:0]             next_truncated_b;
   logic [ENTRIES-1:0][LANES-1:0]  next_complete_lanes;
+  logic [ENTRIES-1:0][LANES-1:0]  next_stored_lanes;
+  logic [ENTRIES-1:0]             next_twice;
   logic [ENTRIES-1:0]             hit;
 
   // Sums saturate, which only matters after marker errors.
@@ -206,18 +210,24 @@ module einj_acct_table
         next_truncated_a[i]    = 1'b0;
         next_truncated_b[i]    = 1'b0;
         next_complete_lanes[i] = '0;
+        next_stored_lanes[i]   = '0;
+        next_twice[i]          = 1'b0;
       end else if (retire_fire) begin
         next_sum_a[i]          = sum_a[(i + 1) % ENTRIES];
         next_sum_b[i]          = sum_b[(i + 1) % ENTRIES];
         next_truncated_a[i]    = truncated_a[(i + 1) % ENTRIES];
         next_truncated_b[i]    = truncated_b[(i + 1) % ENTRIES];
         next_complete_lanes[i] = complete_lanes[(i + 1) % ENTRIES];
+        next_stored_lanes[i]   = stored_lanes[(i + 1) % ENTRIES];
+        next_twice[i]          = twice[(i + 1) % ENTRIES];
       end else begin
         next_sum_a[i]          = sum_a[i];
         next_sum_b[i]          = sum_b[i];
         next_truncated_a[i]    = truncated_a[i];
         next_truncated_b[i]    = truncated_b[i];
         next_complete_lanes[i] = complete_lanes[i];
+        next_stored_lanes[i]   = stored_lanes[i];
+        next_twice[i]          = twice[i];
       end
     end
   end
@@ -239,6 +249,8 @@ module einj_acct_table
       truncated_a    <= '0;
       truncated_b    <= '0;
       complete_lanes <= '0;
+      stored_lanes   <= '0;
+      twice          <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         sum_a[i]       <= add_a[i][10] ? 10'h3FF : add_a[i][9:0];
@@ -246,6 +258,8 @@ module einj_acct_table
         truncated_a[i] <= next_truncated_a[i] | (hit[i] & write_truncated_a);
         truncated_b[i] <= next_truncated_b[i] | (hit[i] & write_truncated_b);
         complete_lanes[i] <= next_complete_lanes[i] | ((hit[i] & write_complete) ? write_lanes : '0);
+        stored_lanes[i]   <= next_stored_lanes[i] | (hit[i] ? write_lanes : '0);
+        twice[i]          <= next_twice[i] | (hit[i] & (|(next_stored_lanes[i] & write_lanes)));
       end
     end
   end
@@ -307,10 +321,14 @@ module einj_acct_table
   assign block  = write_valid | (|held_base);
   assign retire_fire = retire_valid & retire_ready & ~retire_hold & ~block;
 
+  // A retirement is decided under the set applied in its own cycle: a
+  // request is dropped when the set is about to change and decided again.
   always_ff @(posedge clk) begin
     if (rst || table_reset) begin
       retire_valid   <= 1'b0;
       request_forced <= 1'b0;
+    end else if (lane_set != set_applied) begin
+      retire_valid   <= 1'b0;
     end else if (retire_fire) begin
       retire_valid   <= 1'b0;
     end else if (!retire_valid && (normal || forced)) begin
@@ -319,7 +337,9 @@ module einj_acct_table
     end
   end
 
-  assign retire_complete     = ~request_forced & ((complete_lanes[0] & set_applied) == set_applied);
+  // A pair is classified only when every taking-part lane stored a complete
+  // close for it and no lane stored two.
+  assign retire_complete     = ~request_forced & ~twice[0] & ((complete_lanes[0] & set_applied) == set_applied);
   assign retire_errors[0]    = sum_a[0];
   assign retire_errors[1]    = sum_b[0];
   assign retire_truncated[0] = truncated_a[0];

@@ -280,8 +280,6 @@ module einj_core_regs
       cmd_write_q    <= 1'b0;
       cmd_wdata_q    <= '0;
       ack_q          <= 1'b0;
-      rdata_q        <= '0;
-      err_q          <= 1'b0;
       wait_table_q   <= 1'b0;
       wait_log_q     <= 1'b0;
       wait_lane_q    <= 1'b0;
@@ -309,8 +307,6 @@ module einj_core_regs
           if (done) begin
             cmd_q        <= CMD_DONE;
             ack_q        <= 1'b1;
-            rdata_q      <= response;
-            err_q        <= wait_lane_q & hist_err_q[lane];
             wait_table_q <= 1'b0;
             wait_log_q   <= 1'b0;
             wait_lane_q  <= 1'b0;
@@ -323,6 +319,16 @@ module einj_core_regs
           end
         end
       endcase
+    end
+  end
+
+  // The answer has no reset: the pclk side may take it after a core reset
+  // has cleared the acknowledge, so it holds the core's last answer until
+  // the next one.
+  always_ff @(posedge clk) begin
+    if (!rst && cmd_q == CMD_WAIT && done) begin
+      rdata_q <= response;
+      err_q   <= wait_lane_q & hist_err_q[lane];
     end
   end
 

@@ -72,6 +72,9 @@ module einj_log
   // ==========================================================================
 
   logic                  running;
+  logic                  logging;
+  logic                  flush_logged;
+  logic [1:0]            store;
   logic                  restart;
   logic                  frozen;
   logic                  unc_frozen;
@@ -99,16 +102,32 @@ module einj_log
 
   assign frozen     = freeze_sw | unc_frozen | freeze_pending;
   assign log_frozen = freeze_sw | unc_frozen;
-  assign restart    = ~running & window_valid & ~frozen & ~flush_active & ~retire_fire;
   assign unc        = retire_complete & ((retire_errors[0] > 10'd15) | (retire_errors[1] > 10'd15));
+
+  // The builders run whenever the window is valid, so that sampling and
+  // copying go on while the log is frozen. A frozen log stores no row but
+  // those of a pair already flushing, and its finished pairs do not advance
+  // the log. When logging resumes, the builders start again as after a
+  // window start.
+  assign restart = window_valid & ~flush_active & ~retire_fire & (~running | (~logging & ~frozen));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
-    end else if (running && (!window_valid || frozen)) begin
+    end else if (!window_valid) begin
       running <= 1'b0;
     end else if (restart) begin
       running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      logging <= 1'b0;
+    end else if (!window_valid || frozen) begin
+      logging <= 1'b0;
+    end else if (restart) begin
+      logging <= 1'b1;
     end
   end
 
@@ -146,10 +165,12 @@ module einj_log
       flush_active <= 1'b0;
       flush_half   <= 1'b0;
       flush_seen   <= '0;
+      flush_logged <= 1'b0;
     end else if (retire_fire && running) begin
       flush_active <= 1'b1;
       flush_half   <= window_base[0];
       flush_seen   <= '0;
+      flush_logged <= logging;
     end else if (finish) begin
       flush_active <= 1'b0;
     end else if (flush_active) begin
@@ -185,9 +206,15 @@ module einj_log
     end else if (restart) begin
       slot_address[window_base[0]]  <= slot_step(last_address, 4'd3);
       slot_address[~window_base[0]] <= slot_step(last_address, 4'd6);
-    end else if (finish) begin
+    end else if (finish && flush_logged) begin
       last_address             <= slot_address[flush_half];
       slot_address[flush_half] <= slot_step(slot_address[~flush_half], 4'd3);
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      store[h] = logging | (flush_active & flush_logged & (flush_half == 1'(h)));
     end
   end
 
@@ -198,7 +225,7 @@ module einj_log
   always_ff @(posedge clk) begin
     if (rst || clear_log) begin
       log_count <= '0;
-    end else if (finish && log_count != 7'(LOG_PAIRS)) begin
+    end else if (finish && flush_logged && log_count != 7'(LOG_PAIRS)) begin
       log_count <= log_count + 7'd1;
     end
   end
@@ -207,7 +234,7 @@ module einj_log
     if (rst || clear_log) begin
       unc_frozen     <= 1'b0;
       freeze_pending <= 1'b0;
-    end else if (retire_fire && running && freeze_on_unc && unc) begin
+    end else if (retire_fire && running && logging && freeze_on_unc && unc) begin
       freeze_pending <= 1'b1;
     end else if (finish && freeze_pending) begin
       unc_frozen     <= 1'b1;
@@ -626,6 +653,7 @@ module einj_log
       .slot_address    (slot_address),
       .prefer          (log_base[0]),
       .hold            (freeze_pending),
+      .store           (store),
       .read_request    (read_pending & read_prepared & ~read_zero & (entry_cw == 1'(c))),
       .read_address    (read_address),
       .grant           (grant),

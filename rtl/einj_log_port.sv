@@ -13,6 +13,7 @@ module einj_log_port (
   input  logic [1:0][7:0]   slot_address,
   input  logic              prefer,
   input  logic              hold,
+  input  logic [1:0]        store,
   input  logic              read_request,
   input  logic [7:0]        read_address,
   output logic [1:0]        grant,
@@ -30,6 +31,7 @@ module einj_log_port (
   logic [1:0] allowed;
   logic       write;
   logic       write_half;
+  logic       stored;
 
   assign allowed = request_flush | (request & {2{~hold}});
 
@@ -59,22 +61,26 @@ module einj_log_port (
   assign row        = request_row[write_half];
   assign records    = request_blank[write_half] ? '0 : request_records[write_half];
   assign write_data = (row == 2'd2) ? {3'd0, request_header[write_half], records[99:0]} : {8'd0, records};
-  assign read_grant = read_request & ~write;
+  assign stored     = write & store[write_half];
+  assign read_grant = read_request & ~stored;
 
   // ==========================================================================
   // Memory
   // ==========================================================================
 
+  // A granted row that is not stored still reaches write_data, where the
+  // audit copy takes it.
+
   logic       ce;
   logic [7:0] address;
 
-  assign ce      = write | read_grant;
-  assign address = write ? slot_address[write_half] + {6'd0, row} : read_address;
+  assign ce      = stored | read_grant;
+  assign address = stored ? slot_address[write_half] + {6'd0, row} : read_address;
 
   einj_sram_256x128 u_sram (
     .clk   (clk),
     .ce    (ce),
-    .we    (write),
+    .we    (stored),
     .addr  (address),
     .wdata (write_data),
     .rdata (read_data)

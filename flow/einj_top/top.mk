@@ -2,7 +2,7 @@
 # top.mk : top level flow and the lane's abstract views
 # ============================================================================
 
-NUM_CORES_einj_top = 8
+NUM_CORES_einj_top = 12
 
 .PHONY: lane-views ir-top sources-top
 
