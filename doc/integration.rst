@@ -414,8 +414,10 @@ the top, and reads each level's SPEF, a lane's once for each instance.
 
 The six SRAMs are the PDK's fakeram7_256x32 and fakeram_256x128, whose views
 come from the PDK. They have a typical view only, so the block's SDCs give
-them twice the derate of the cells (0.90 early, 1.10 late), and figures of
-paths through an SRAM are estimates.
+them twice the derate of the cells (0.90 early, 1.10 late) and take their
+setup and hold checks 10% larger (a check derate of 1.10, early and late,
+55 ps for the Liberty's 50 ps), and figures of paths through an SRAM are
+estimates.
 
 10 Open Items
 =============
@@ -466,8 +468,10 @@ While the log runs, every retirement moves the entries by one. Software sets
 log_freeze in CTRL, waits for log_frozen in CORE_STATUS, reads LOG_COUNT and
 the entries through LOG_SEL and LOG_DATA, and then clears log_freeze. With
 freeze_on_unc set, the log freezes by itself at the first uncorrectable
-codeword and ends with that pair. A write of CLEAR.log empties the log and
-unfreezes it.
+codeword, ends with that pair and stays frozen until a write of CLEAR.log,
+which empties the log and ends that freeze. When logging resumes, the two
+pairs then in the window are logged, marked truncated. Every pair that
+retires after a clear is logged. Audits go on while the log is frozen.
 
 11.4 Lane removal
 -----------------
@@ -475,8 +479,8 @@ unfreezes it.
 A lane that takes part but is in reset, or sends no markers, makes every pair
 unpredicted. Software removes it by clearing its lane_enable bit. The
 accounting stops waiting for the lane from the next retirement, but the lane
-injects until its next marker, and pairs that slower lanes have not yet
-closed retire without its counts. Software therefore takes a fresh snapshot
+injects until its next marker, and pairs that retire before the lane's last
+close arrives retire without its counts. Software therefore takes a fresh snapshot
 at least 10 pair periods (256 ns) after the CTRL write and uses differences
 from it. The 10 periods cover one pair until the lane's marker, one for the
 setting to reach the lane, and up to 8 pairs of lane skew.

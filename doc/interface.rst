@@ -98,7 +98,8 @@ Registers are 32 bits wide at word addresses. Reserved bits read 0 and
 unmapped addresses read 0 without error. Writes to read-only registers are
 ignored. Every access except to ID and STATUS goes through the core handshake
 and ends with apb_slverr while the core is in reset, and lane registers also
-while that lane is in reset.
+while that lane is in reset. Every register except ID resets to 0. The chain
+tables keep their contents over a core reset.
 
 3.1 Map
 -------
@@ -136,7 +137,7 @@ STATUS          4       core_in_reset       the core is in reset
 CTRL            3:0     lane_enable         lane N enabled and taking part in accounting
 CTRL            7:4     precode_enable      lane N precoder on
 CTRL            11:8    engine_enable       engine N runs
-CTRL            12      log_freeze          freeze the log
+CTRL            12      log_freeze          freeze the log while 1
 CTRL            13      freeze_on_unc       freeze at the first uncorrectable codeword
 CTRL            14      audit_enable        sample codewords for the decoder
 CORE_STATUS     0       log_frozen
@@ -150,7 +151,7 @@ SNAPSHOT        0       (read) valid        a snapshot was taken since the clear
 SNAPSHOT        15:8    seq                 last retired pair in the snapshot
 CLEAR           0       counters            zero counters, snapshot and skew flags
 CLEAR           1       audit               zero the audit counters
-CLEAR           2       log                 empty the log and unfreeze it
+CLEAR           2       log                 empty the log, end a freeze on uncorrectable
 =============== ======= =================== ==============================================
 
 3.3 Counters
@@ -206,6 +207,9 @@ Offset Name         Type  Meaning
 0x14   TABLE_DATA   RW    table word at TABLE_ADDR
 ====== ============ ===== =========================================================
 
+SEED_LO, SEED_HI and STATE read the random source and the state after the
+events counted in EVENTS.
+
 3.6 Log and lanes
 -----------------
 
@@ -226,6 +230,8 @@ lane + 0x90    STARVED      R     events that arrived late
 lane + 0xFC    LANE_CLEAR   W     clear histogram and status counters
 ============== ============ ===== ===================================================
 
+Row 3, and entries at or beyond LOG_COUNT, read 0.
+
 4 Shared Resources
 ==================
 
@@ -244,6 +250,8 @@ Log writer and APB log read     The writer has priority. The read waits for a fr
 Decoder and log                 The decoder reads only its own copy.
 Snapshot and retirement         The snapshot lies between two retirements.
 Lane-set change and retirement  Applies from the next retirement check.
-APB access and its domain's     The access ends with apb_slverr (reads 0). The far
-reset                           side ignores a request raised before its reset.
+APB access and its domain's     The access ends with apb_slverr (reads 0), or
+reset                           with the answer that the far side gave before its
+                                reset. The far side ignores a request raised
+                                before its reset.
 =============================== ==================================================

@@ -292,7 +292,7 @@ and the reference model follow them.
   to an open pair. An errored symbol outside an open pair is neither counted,
   recorded nor truncated.
 - Span j holds words 2j and 2j+1, where word 0 is the first word that the
-  input register takes after a lane reset ends.
+  input register takes after a lane reset ends (section 4.2).
 - The after-mark bit is 1 when the symbol is at or after the last pair
   boundary in its span. A boundary is a checked marker (the disabling marker
   included), a missing marker or an enabling marker. The bit is 0 in a span
@@ -351,14 +351,16 @@ Pair s retires when every lane that takes part has delivered a close with a
 pair number at or after s (within 128 modulo 256). Closes of one lane arrive
 in order, so a lost close cannot stall it. At most one pair retires per core
 cycle. A close for a pair 9 or more ahead of the oldest open pair forces the
-oldest pair out as unpredicted, one per cycle, while the close waits in a
-holding register of its lane. A close 128 or more ahead, or for a pair older
-than the oldest open one, is dropped and sets the lane's skew-error flag.
-After a core reset the table starts at the first close received.
+oldest pair out as unpredicted, one every four core cycles, while the close
+waits in a holding register of its lane. A close 128 or more ahead, or for a
+pair older than the oldest open one, is dropped and sets the lane's
+skew-error flag. After a core reset the table starts at the first close
+received. When no lane takes part, the table empties, and it starts again at
+the first close received.
 
-A pair with a complete close from every lane that takes part is classified per
-codeword by the sum of its four counts: 0 clean, 1 to 15 corrected, 16 or
-more uncorrectable. Every other pair is counted as unpredicted and not
+A pair with one complete close from every lane that takes part is classified
+per codeword by the sum of its stored counts: 0 clean, 1 to 15 corrected, 16
+or more uncorrectable. Every other pair is counted as unpredicted and not
 classified. The 48-bit counters are codewords, corrected, uncorrectable,
 corrected symbols (the counts of corrected codewords) and unpredicted pairs,
 and 16 bins of classified codewords by errored symbols (bin 15 holds 15 or
@@ -379,13 +381,14 @@ mask, written only in whole rows. A codeword's entry is three rows at address
 The log writer logs the oldest open pair and the next one. Each gets a slot,
 allocated in order modulo 85, when it enters that window. Records of a
 codeword are kept in arrival order up to 17. Records of later pairs, and any
-beyond 17, are lost and mark the codeword truncated. The order of records
-from different lanes is free. A codeword entry is truncated when a record was
-lost to the R limit, to its capacity, to the writer or to the window. Its
-header row is written when the pair retires. Every retired pair gets an entry,
-and only retired entries are visible. Entry 0 is the newest. While the log
-runs, every retirement moves the entries by one, so software freezes the log
-before it reads it.
+beyond 17, are lost and mark the codeword truncated. The order of records from
+different lanes is free. A codeword entry is truncated when a record was lost
+to the R limit, to its capacity, to the writer or to the window, and when its
+pair was in the window as logging resumed after a freeze. Its header row is
+written when the pair retires. Every pair that retires while the log is not
+frozen gets an entry, and only retired entries are visible. Entry 0 is the
+newest. While the log runs, every retirement moves the entries by one, so
+software freezes the log before it reads it.
 
 Kept records wait in a buffer of 16 record words in each lane. Each core
 cycle, the compactor moves up to four records from the oldest words of two
@@ -402,7 +405,9 @@ count toward the 17.
 Logging freezes when software sets the freeze bit, or, with
 freeze-on-uncorrectable set, when a pair with an uncorrectable codeword
 retires. The freezing pair's entry is written, and no row of a later pair is
-written after it. A log clear empties the log and unfreezes it.
+written after it. The row builders go on while the log is frozen, so the
+audit copy still takes its rows. A log clear empties the log and ends a
+freeze on uncorrectable.
 
 3.4 RS audit decoder
 --------------------
@@ -438,7 +443,8 @@ reached through a four-phase request and acknowledge handshake into core_clk,
 and lane registers further through the partition's hist port. The pclk side
 keeps an in-reset flag for the core and for each lane, each synchronized into
 pclk. An access to a domain in reset ends at once with apb_slverr (reads
-return 0). An access in flight when that reset arrives ends the same way. The
+return 0). An access in flight when that reset arrives ends the same way, or
+with the answer that the far side gave before its reset. The
 far side acts only on a request edge seen after its own reset, and the pclk
 side starts a new request only after the previous handshake has returned to
 idle.
@@ -449,8 +455,12 @@ idle.
 The rules below settle the cases that the sections above leave open. The
 reference model follows them.
 
-- Record words of lanes that do not take part are ignored, without a skew
-  flag.
+- A close of a lane that does not take part is added to its pair while that
+  pair is in the table, is not waited for and need not be complete. Any other
+  close of such a lane is dropped without a skew flag. Records are logged
+  whatever the lane set.
+- A lane that joins the set is waited for from its first close after
+  joining.
 - In one core cycle the accounting first applies a lane-set change, then
   retires at most one pair, then retries held closes, and then takes the
   arriving words of lanes 0 to 3 in order, each word's close before its
@@ -460,8 +470,11 @@ reference model follows them.
   as unpredicted when any lane holds a close. With no lane taking part,
   nothing retires.
 - A pair is classified only when it retires normally and every taking-part
-  lane has stored a complete close for it. The codeword totals add the
-  taking-part lanes' counts.
+  lane has stored a complete close for it. A pair for which a lane stores two
+  closes is unpredicted. The codeword totals add the stored closes' counts.
+- A lane whose close jumps up to 13 pairs ahead of the oldest open pair
+  loses no close to forcing. A jump of 14 or more can cost the lane its next
+  close, which then sets its skew-error flag.
 - A close that arrives while its lane's holding register is full is dropped
   and sets that lane's skew-error flag.
 - The pair that starts the table is marked truncated in both codewords,
@@ -469,18 +482,22 @@ reference model follows them.
 - A record of the oldest open pair or the next one is logged, up to 17 per
   codeword. A record of a pair 2 to 8 ahead marks that pair's codeword
   truncated. A record 9 to 127 ahead is lost, and the lane remembers the
-  newest such pair per codeword so that every close it stores up to that pair
-  marks the codeword truncated. Older records, and any before the table
-  starts, are ignored.
+  newest such pair per codeword. Its close of that pair, judged as it
+  arrives, marks the codeword truncated. Older records, and any before the
+  table starts, are ignored.
+- A record of the oldest pair that arrives while that pair is retiring is
+  lost and marks its codeword truncated.
 - The 48-bit counters wrap. The audit counters saturate at 32 bits.
 - The header's errored symbols is the sum of the stored closes' counts, also
   for an unpredicted pair. Complete means the pair was classified. All three
   rows of an entry are written, with unused bits 0.
-- A pair is logged only if it entered the window while the log was not
-  frozen, and the log is still not frozen when it retires. Freeze on
-  uncorrectable triggers only on a classified pair. A software freeze applies
-  before that cycle's retirement. A log clear drops the pairs already in the
-  window from logging.
+- A pair is logged only if the log is not frozen when it retires. When
+  logging resumes, the two pairs in the window are logged, marked truncated.
+  A software freeze lasts while log_freeze is 1, and applies before that
+  cycle's retirement. A freeze on uncorrectable triggers only on a classified
+  pair that is logged and lasts until CLEAR.log. CLEAR.log empties the log
+  and ends a freeze on uncorrectable, also one not yet in effect. Every pair
+  that retires after a log clear is logged.
 - A sample is requested every max(AUDIT_INTERVAL, 1) retirements while audit
   is enabled. It is served by the next pair that enters the window while the
   decoder holds no copy and is not running. Codewords alternate A and B,
@@ -527,7 +544,10 @@ lane_rst_n   The lane's transmit path outputs the input word unchanged after
              cycles that the reset held). The lane's pair tracking, expander,
              histogram and status counters clear. Both of its FIFOs empty.
              The open pair gets no close from this lane, so the top counts it
-             unpredicted. APB reads of the lane end with apb_slverr.
+             unpredicted. APB reads of the lane end with apb_slverr. The
+             reset synchronizer has two stages, so the input register takes
+             word 0 at the third rising edge of lane_clk after lane_rst_n
+             rises.
 core_rst_n   Engines, accounting, log, decoder and core registers clear to
              their reset values. All eight FIFOs empty, and so does the
              expander's head event. Lanes keep passing data and inject at
