@@ -478,7 +478,8 @@ reference model follows them.
 - A close that arrives while its lane's holding register is full is dropped
   and sets that lane's skew-error flag.
 - The pair that starts the table is marked truncated in both codewords,
-  because its earlier records came before the table started.
+  because its earlier records came before the table started. The log marks
+  the next pair's entry truncated too.
 - A record of the oldest open pair or the next one is logged, up to 17 per
   codeword. A record of a pair 2 to 8 ahead marks that pair's codeword
   truncated. A record 9 to 127 ahead is lost, and the lane remembers the
@@ -496,8 +497,8 @@ reference model follows them.
   A software freeze lasts while log_freeze is 1, and applies before that
   cycle's retirement. A freeze on uncorrectable triggers only on a classified
   pair that is logged and lasts until CLEAR.log. CLEAR.log empties the log
-  and ends a freeze on uncorrectable, also one not yet in effect. Every pair
-  that retires after a log clear is logged.
+  and ends a freeze on uncorrectable, also one not yet in effect. A log
+  clear drops no pair from logging.
 - A sample is requested every max(AUDIT_INTERVAL, 1) retirements while audit
   is enabled. It is served by the next pair that enters the window while the
   decoder holds no copy and is not running. Codewords alternate A and B,

@@ -8,7 +8,7 @@ import os
 import random
 import re
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -613,11 +613,10 @@ class Lane:
 @dataclass
 class PairEntry:
     seq: int
-    closes: dict = field(default_factory=dict)
+    closes: list = field(default_factory=list)
     records: list = field(default_factory=lambda: [[], []])
     truncated: list = field(default_factory=lambda: [False, False])
     slot: int = None
-    logged: bool = False
     sampled: int = None
 
 
@@ -650,6 +649,7 @@ class Accounting:
     """Reorder table, retirement, counters, log writer and audit sampling."""
 
     COUNTER_NAMES = ("codewords", "corrected", "uncorrectable", "corrected_symbols", "unpredicted_pairs")
+    FORCE_INTERVAL = 4
 
     def __init__(self, lane_enable=(1 << LANES) - 1, freeze_on_unc=False,
                  audit_enable=False, audit_interval=1, audit_cycles=0):
@@ -660,6 +660,7 @@ class Accounting:
         self.audit_interval = audit_interval
         self.audit_cycles = audit_cycles
         self.cycle_count = 0
+        self.last_forced = None
         self.oldest = None
         self.table = {}
         self.last_close = [None] * LANES
@@ -667,7 +668,8 @@ class Accounting:
         self.lost_ahead = [[None, None] for _ in range(LANES)]
         self.skew_error = [False] * LANES
         self.next_slot = 0
-        self.frozen = False
+        self.log_freeze = False
+        self.unc_frozen = False
         self.last_seq = 0
         self.clear_counters()
         self.entries = []
@@ -692,18 +694,29 @@ class Accounting:
     def taking_part(self):
         return [lane for lane in range(LANES) if (self.lane_enable >> lane) & 1]
 
+    def takes_part(self, lane):
+        return bool((self.lane_enable >> lane) & 1)
+
+    @property
+    def frozen(self):
+        return self.log_freeze or self.unc_frozen
+
     # Software controls
     def set_lane_enable(self, value):
         self.requested_lane_enable = value
 
-    def freeze(self):
-        self.frozen = True
+    def set_log_freeze(self, value):
+        was_frozen = self.frozen
+        self.log_freeze = bool(value)
+        if was_frozen and not self.frozen:
+            self.resume_logging()
 
     def clear_log(self):
+        was_frozen = self.frozen
         self.entries = []
-        self.frozen = False
-        for entry in self.table.values():
-            entry.logged = False
+        self.unc_frozen = False
+        if was_frozen and not self.frozen:
+            self.resume_logging()
 
     def snapshot(self):
         return dict(self.counters), list(self.bins), self.last_seq
@@ -718,7 +731,6 @@ class Accounting:
         entry = self.entry(seq)
         entry.slot = self.next_slot
         self.next_slot = (self.next_slot + 1) % LOG_SLOTS
-        entry.logged = not self.frozen
         if self.audit_request and not self.decoder_copying and self.cycle_count >= self.decoder_busy_until:
             entry.sampled = self.audit_codeword
             self.audit_codeword ^= 1
@@ -726,11 +738,28 @@ class Accounting:
             self.decoder_copying = True
 
     def start_table(self, seq):
-        # Records of the first pair may have come before its close and are lost
+        # Records of the first pair may have come before its close and are lost.
+        # The log's row builders start on both pairs at once and mark both.
         self.oldest = seq
         self.enter_window(seq)
         self.entry(seq).truncated = [True, True]
         self.enter_window((seq + 1) % SEQ_MODULO)
+        self.entry((seq + 1) % SEQ_MODULO).truncated = [True, True]
+
+    def empty_table(self):
+        # The decoder drops the copy of a sampled pair with the table
+        self.oldest = None
+        self.table = {}
+        self.holding = [None] * LANES
+        self.decoder_copying = False
+
+    def resume_logging(self):
+        # The row builders start again, so both pairs in the window lose the records they had
+        if self.oldest is not None:
+            for seq in (self.oldest, (self.oldest + 1) % SEQ_MODULO):
+                entry = self.entry(seq)
+                entry.records = [[], []]
+                entry.truncated = [True, True]
 
     # Retirement
     def retire(self):
@@ -741,18 +770,21 @@ class Accounting:
         delivered = all(self.last_close[lane] is not None
                         and seq_distance(self.last_close[lane], seq) < 128
                         for lane in lanes)
-        forced = not delivered and any(held is not None for held in self.holding)
+        forced = not delivered and any(self.holding[lane] is not None for lane in lanes)
         if not delivered and not forced:
             return
 
+        # One forced pair every four core cycles
+        if forced and self.last_forced is not None and self.cycle_count - self.last_forced < self.FORCE_INTERVAL:
+            return
+
         entry = self.table.pop(seq, None) or PairEntry(seq)
-        classified = delivered and all(lane in entry.closes and entry.closes[lane].complete
-                                       for lane in lanes)
-        totals = [0, 0]
-        for lane, close in entry.closes.items():
-            if lane in lanes:
-                totals[CODEWORD_A] += close.count_a
-                totals[CODEWORD_B] += close.count_b
+        stored = [lane for lane, close in entry.closes]
+        complete = [lane for lane, close in entry.closes if close.complete]
+        classified = (delivered and len(stored) == len(set(stored))
+                      and all(lane in complete for lane in lanes))
+        totals = [sum(close.count_a for lane, close in entry.closes),
+                  sum(close.count_b for lane, close in entry.closes)]
 
         uncorrectable = False
         if classified:
@@ -768,7 +800,7 @@ class Accounting:
         else:
             self.count("unpredicted_pairs")
 
-        if entry.logged and not self.frozen:
+        if not self.frozen:
             for codeword in (CODEWORD_A, CODEWORD_B):
                 self.entries.insert(0, LogEntry(seq=seq, codeword=codeword, complete=classified,
                                                 truncated=entry.truncated[codeword],
@@ -777,7 +809,7 @@ class Accounting:
                                                 slot=entry.slot))
             del self.entries[2 * LOG_PAIRS:]
             if self.freeze_on_unc and uncorrectable:
-                self.frozen = True
+                self.unc_frozen = True
 
         if entry.sampled is not None:
             self.decoder_copying = False
@@ -791,6 +823,8 @@ class Accounting:
             if self.audit_enable:
                 self.audit_request = True
 
+        if forced:
+            self.last_forced = self.cycle_count
         self.last_seq = seq
         self.retired_any = True
         self.oldest = (seq + 1) % SEQ_MODULO
@@ -809,34 +843,49 @@ class Accounting:
         self.decoder_busy_until = self.cycle_count + self.audit_cycles
 
     # Arrivals
+    def judge_close(self, lane, word):
+        """The arriving close, marked truncated where the lane lost records of its pair."""
+        close = word.close
+        lost = [False, False]
+        for codeword in (CODEWORD_A, CODEWORD_B):
+            if self.lost_ahead[lane][codeword] == close.seq:
+                lost[codeword] = True
+                self.lost_ahead[lane][codeword] = None
+
+        # Records of the pair in the close's own word are lost with it
+        if self.oldest is not None and PAIR_TABLE_ENTRIES <= seq_distance(close.seq, self.oldest) < 128:
+            for seq, record in zip(word.record_pairs(), word.records):
+                if seq == close.seq:
+                    lost[record.codeword] = True
+
+        return replace(close, truncated_a=close.truncated_a or lost[CODEWORD_A],
+                       truncated_b=close.truncated_b or lost[CODEWORD_B])
+
     def place_close(self, lane, close):
         """Store, hold or drop a close; return False to keep it held."""
         distance = seq_distance(close.seq, self.oldest)
+        if distance < PAIR_TABLE_ENTRIES:
+            entry = self.entry(close.seq)
+            entry.closes.append((lane, close))
+            entry.truncated[CODEWORD_A] |= close.truncated_a
+            entry.truncated[CODEWORD_B] |= close.truncated_b
+            return True
+        if not self.takes_part(lane):
+            return True
         if distance >= 128:
             self.skew_error[lane] = True
             return True
-        if distance >= PAIR_TABLE_ENTRIES:
-            return False
-        entry = self.entry(close.seq)
-        entry.closes[lane] = close
-        entry.truncated[CODEWORD_A] |= close.truncated_a
-        entry.truncated[CODEWORD_B] |= close.truncated_b
-        for codeword in (CODEWORD_A, CODEWORD_B):
-            lost = self.lost_ahead[lane][codeword]
-            if lost is not None and seq_distance(lost, close.seq) < 128:
-                entry.truncated[codeword] = True
-                if lost == close.seq:
-                    self.lost_ahead[lane][codeword] = None
-        return True
+        return False
 
-    def place_record(self, lane, seq, record):
+    def place_record(self, lane, seq, record, closed=False):
         if self.oldest is None:
             return
         distance = seq_distance(seq, self.oldest)
         if distance >= 128:
             return
         if distance >= PAIR_TABLE_ENTRIES:
-            self.lost_ahead[lane][record.codeword] = seq
+            if not closed:
+                self.lost_ahead[lane][record.codeword] = seq
             return
         entry = self.entry(seq)
         kept = entry.records[record.codeword]
@@ -846,11 +895,15 @@ class Accounting:
             entry.truncated[record.codeword] = True
 
     def arrive(self, lane, word):
+        close = None
         if word.close is not None:
-            close = word.close
-            if self.oldest is None:
-                self.start_table(close.seq)
-            if self.holding[lane] is not None:
+            if self.oldest is None and self.takes_part(lane):
+                self.start_table(word.close.seq)
+            close = self.judge_close(lane, word)
+            if not self.takes_part(lane):
+                if self.oldest is not None:
+                    self.place_close(lane, close)
+            elif self.holding[lane] is not None:
                 self.skew_error[lane] = True
             elif seq_distance(close.seq, self.oldest) >= 128:
                 self.skew_error[lane] = True
@@ -859,19 +912,26 @@ class Accounting:
                 if not self.place_close(lane, close):
                     self.holding[lane] = close
         for seq, record in zip(word.record_pairs(), word.records):
-            self.place_record(lane, seq, record)
+            self.place_record(lane, seq, record, closed=close is not None and seq == close.seq)
 
     def step(self, words=None):
         """One core cycle; words maps lane to the record word read from its FIFO."""
         self.lane_enable = self.requested_lane_enable
+
+        # A lane that joins the set counts only the closes that follow
+        for lane in range(LANES):
+            if not self.takes_part(lane):
+                self.last_close[lane] = None
+        if not self.taking_part():
+            self.empty_table()
+
         self.retire()
         for lane in range(LANES):
             held = self.holding[lane]
             if held is not None and self.place_close(lane, held):
                 self.holding[lane] = None
         for lane, word in sorted((words or {}).items()):
-            if (self.lane_enable >> lane) & 1:
-                self.arrive(lane, word)
+            self.arrive(lane, word)
         self.cycle_count += 1
 
 
@@ -1087,7 +1147,8 @@ def self_test_accounting():
     entry = accounting.entries[1]
     check(entry.seq == 10 and entry.codeword == CODEWORD_A and len(entry.records) == 4 and entry.errored == 15,
           "log entry of codeword A")
-    check((entry.rows()[2] >> 100) & 0x1FFFFFF == (1 << 24) | (4 << 18) | (15 << 8) | 10, "log header")
+    # Pair 10 entered the window as the table started, so its entry is truncated
+    check((entry.rows()[2] >> 100) & 0x1FFFFFF == (1 << 24) | (1 << 23) | (4 << 18) | (15 << 8) | 10, "log header")
 
     # Window of the oldest open pair and the next
     check(accounting.oldest == 11, "oldest open pair")
@@ -1097,6 +1158,107 @@ def self_test_accounting():
           "record of the next pair kept")
     check(not accounting.table[13].records[CODEWORD_A] and accounting.table[13].truncated[0],
           "record beyond the window lost")
+
+
+def closing(seq, count_a=0, complete=True, records=()):
+    """A record word that closes pair seq, with count_a errored symbols of A."""
+    return RecordWord(list(records), (seq + 1) % SEQ_MODULO, Close(seq, count_a, 0, False, False, complete, False))
+
+
+def run_steps(accounting, arrivals, idle=2):
+    for words in arrivals:
+        accounting.step(words)
+    for _ in range(idle):
+        accounting.step()
+
+
+def self_test_ordering():
+    # Two closes of one lane
+    accounting = Accounting()
+    run_steps(accounting, [{lane: closing(0)} for lane in range(LANES)])
+    run_steps(accounting, [{0: closing(1, 2)}, {0: closing(1, 3)}] + [{lane: closing(1)} for lane in range(1, LANES)])
+    check(accounting.oldest == 2 and accounting.counters["unpredicted_pairs"] == 1, "two closes of one lane")
+    check(accounting.entries[1].seq == 1 and accounting.entries[1].errored == 5 and not accounting.entries[1].complete,
+          "header of a pair with two closes")
+
+    # Closes and records of a lane outside the set
+    accounting = Accounting(lane_enable=0b0111)
+    run_steps(accounting, [{3: closing(0)}])
+    check(accounting.oldest is None, "close outside the set before the table starts")
+    run_steps(accounting, [{lane: closing(0)} for lane in range(3)])
+    record = Record(0, CODEWORD_A, 7, 0x2A)
+    run_steps(accounting, [{3: closing(1, 4, complete=False, records=[record])}, {3: closing(40)}, {3: closing(0)}]
+              + [{lane: closing(1)} for lane in range(3)])
+    check(accounting.counters["corrected"] == 1 and accounting.counters["corrected_symbols"] == 4,
+          "counts of a lane outside the set")
+    check(accounting.entries[1].seq == 1 and accounting.entries[1].records == [(3, 7, 0x2A)],
+          "records of a lane outside the set")
+    check(not any(accounting.skew_error) and accounting.holding[3] is None, "closes outside the table dropped")
+
+    # Lane leaving and joining the set
+    accounting = Accounting()
+    run_steps(accounting, [{lane: closing(0)} for lane in range(LANES)])
+    run_steps(accounting, [{3: closing(1)}, {3: closing(12)}], idle=0)
+    accounting.set_lane_enable(0b0111)
+    run_steps(accounting, [{lane: closing(1)} for lane in range(3)])
+    check(accounting.oldest == 2 and accounting.holding[3] is None and not any(accounting.skew_error),
+          "held close of a leaving lane dropped")
+    accounting.set_lane_enable(0b1111)
+    run_steps(accounting, [{lane: closing(2)} for lane in range(3)])
+    check(accounting.oldest == 2, "joining lane waited for")
+    run_steps(accounting, [{3: closing(2)}])
+    check(accounting.oldest == 3, "joining lane delivered")
+
+    # Empty lane set
+    accounting.set_lane_enable(0)
+    run_steps(accounting, [{0: closing(3)}])
+    check(accounting.oldest is None and not accounting.table, "empty set empties the table")
+    accounting.set_lane_enable(0b0001)
+    run_steps(accounting, [{0: closing(7)}], idle=0)
+    check(accounting.oldest == 7 and accounting.table[7].truncated == [True, True], "table starts again")
+
+    # Record lost 9 pairs ahead
+    accounting = Accounting()
+    run_steps(accounting, [{lane: closing(0)} for lane in range(LANES)])
+    run_steps(accounting, [{0: RecordWord([Record(1, CODEWORD_A, 3, 1)], 10, None)}])
+    run_steps(accounting, [{lane: closing(seq)} for seq in (1, 2) for lane in range(LANES)])
+    check(not accounting.table[3].truncated[CODEWORD_A], "close before the lost pair unmarked")
+    run_steps(accounting, [{0: closing(10)}], idle=0)
+    check(accounting.table[10].truncated[CODEWORD_A] and accounting.lost_ahead[0] == [None, None],
+          "close of the lost pair marked")
+
+    # Forced retirement rate
+    retired = []
+    run_steps(accounting, [{1: closing(15, records=[Record(0, CODEWORD_B, 4, 9)])}], idle=0)
+    while accounting.holding[1] is not None:
+        before = accounting.oldest
+        accounting.step()
+        if accounting.oldest != before:
+            retired.append(accounting.cycle_count)
+    check(len(retired) == 4 and all(b - a == Accounting.FORCE_INTERVAL for a, b in zip(retired, retired[1:])),
+          "forced retirement rate")
+    check(accounting.table[15].truncated == [False, True] and accounting.lost_ahead[1] == [None, None],
+          "records lost with their close")
+
+    # Freeze on uncorrectable and log clear
+    accounting = Accounting(freeze_on_unc=True)
+    run_steps(accounting, [{lane: closing(0)} for lane in range(LANES)])
+    run_steps(accounting, [{lane: closing(1, 4)} for lane in range(LANES)])
+    run_steps(accounting, [{lane: closing(2)} for lane in range(LANES)])
+    run_steps(accounting, [{0: RecordWord([Record(1, CODEWORD_A, 9, 5)], 3, None)}])
+    check(accounting.frozen and [entry.seq for entry in accounting.entries] == [1, 1, 0, 0], "freeze on uncorrectable")
+    accounting.clear_log()
+    run_steps(accounting, [{lane: closing(3)} for lane in range(LANES)])
+    check(not accounting.frozen and [(entry.seq, entry.truncated, entry.records) for entry in accounting.entries]
+          == [(3, True, [])] * 2, "log clear ends the freeze")
+
+    # Software freeze
+    accounting.set_log_freeze(1)
+    run_steps(accounting, [{lane: closing(4)} for lane in range(LANES)])
+    accounting.set_log_freeze(0)
+    run_steps(accounting, [{lane: closing(seq)} for seq in (5, 6, 7) for lane in range(LANES)])
+    check([(entry.seq, entry.truncated) for entry in accounting.entries[::2]] == [(7, False), (6, True), (5, True),
+                                                                                 (3, True)], "software freeze")
 
 
 def self_test_block(generator):
@@ -1165,6 +1327,7 @@ def self_test(seed=1):
     self_test_lane()
     self_test_rs(generator)
     self_test_accounting()
+    self_test_ordering()
     self_test_block(generator)
 
 
