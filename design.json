@@ -126,7 +126,8 @@
       "+test=resets +case=alone",
       "+test=resets +case=sweep",
       "+test=resets +case=random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=workload +seed=6"
+      "+test=workload +seed=6",
+      "+test=rules"
     ]
   },
   "spec": "doc/spec.rst",

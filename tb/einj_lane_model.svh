@@ -69,6 +69,7 @@ class lane_model;
     drop_next_marker = 0;
     extra_marker_after = -1;
     seq_offset = 0;
+    renumber_number = -1;
     hypotheses[0] = '{valid: 1, precode: 0, line_prev: 0, injected_prev: 0};
     for (int i = 1; i < 4; i++)
       hypotheses[i] = '{valid: 0, precode: 0, line_prev: 0, injected_prev: 0};
@@ -122,6 +123,8 @@ class lane_model;
   int         next_marker_pos;
   int         next_number;
   int         seq_offset;
+  int         renumber_number;
+  int         renumber_seq;
   bit         drop_next_marker;
   longint     extra_marker_after;
   int         extra_marker_pos;
@@ -164,6 +167,8 @@ class lane_model;
         word.pos = next_marker_pos;
         word.number = next_number;
         word.seq = (next_number + seq_offset) & 8'hFF;
+        if (next_number == renumber_number)
+          word.seq = renumber_seq & 8'hFF;
       end
       drop_next_marker = 0;
       next_number++;
@@ -697,6 +702,7 @@ class lane_model;
   // A pair number at or behind the lane's last close belongs to a pair that
   // the top has retired or will drop, so it leaves the pair records alone.
   bit       open_stale;
+  bit       open_again;
   bit       have_closed;
   int       last_closed;
 
@@ -704,6 +710,15 @@ class lane_model;
     pair_info pair;
     if (!pair_open)
       return;
+    if (open_again) begin
+      pair = pairs.get(open_number);
+      pair.twice[lane] = 1;
+      pair.count[lane][0] += open_count[0];
+      pair.count[lane][1] += open_count[1];
+      pair.limited[lane][0] |= open_limited[0];
+      pair.limited[lane][1] |= open_limited[1];
+      pair.close_seen[lane] = now;
+    end
     if (open_stale) begin
       first_close = 0;
       pair_open = 0;
@@ -733,6 +748,10 @@ class lane_model;
     pair_open = 1;
     open_number = number;
     open_stale = have_closed && number <= last_closed;
+
+    // A second close of a pair that the lane closed a few pairs ago still
+    // finds that pair in the table, which stores both closes.
+    open_again = open_stale && number > last_closed - 4 && pairs.known(number) && pairs.get(number).closed[lane];
     open_consistent = consistent;
     open_clean = !first_close;
     open_doubt = marker_doubt;
@@ -799,7 +818,7 @@ class lane_model;
             record.k = k;
             record.value = int'(value);
             record.seen = now;
-            if (!open_stale) begin
+            if (!open_stale || open_again) begin
               pair = pairs.get(open_number);
               pair.records.push_back(record);
             end
@@ -832,6 +851,7 @@ class lane_model;
     if (tracking && pair_open && symbol_index < 80 && pairs.known(open_number - 1))
       pairs.get(open_number - 1).doubtful[lane] = 1;
     pair_open = 0;
+    open_again = 0;
     have_closed = 0;
     tracking = 0;
     expect_valid = 0;

@@ -32,6 +32,7 @@ class pair_info;
   bit             complete [LANES];
   bit             restart  [LANES];
   bit             doubtful [LANES];
+  bit             twice    [LANES];
   int             count    [LANES][2];
   bit             limited  [LANES][2];
   realtime        close_seen [LANES];
@@ -44,6 +45,7 @@ class pair_info;
       complete[lane] = 0;
       restart[lane] = 0;
       doubtful[lane] = 0;
+      twice[lane] = 0;
       close_seen[lane] = 0;
       count[lane][0] = 0;
       count[lane][1] = 0;
@@ -81,12 +83,16 @@ class pair_model;
     return 1;
   endfunction
 
+  // A lane that stored two closes of the pair leaves it unpredicted.
   function bit classified(input int number, input logic [3:0] lanes);
     pair_info pair;
     pair = get(number);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       if (lanes[lane] && !(pair.closed[lane] && pair.complete[lane]))
         return 0;
+      if (pair.twice[lane])
+        return 0;
+    end
     return lanes != 0;
   endfunction
 

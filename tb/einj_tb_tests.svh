@@ -783,6 +783,7 @@
     wait_pairs(3);
     for (int lane = 0; lane < LANES; lane++)
       judge_lane_registers(lane, lane == 3, 0);
+    lane_set_pulses(ctrl);
   endtask
 
   // ==========================================================================
@@ -1130,7 +1131,7 @@
     plant_codeword_b(3, 1);
   endtask
 
-  // The same with the given number of B symbols on lane 2 (3 or 4), and
+  // The same with the given number of B symbols on lane 2 (3 to 6), and
   // with or without one errored symbol of A on lane 3. Without it, engine 3
   // is left unprogrammed and must stay disabled.
   task automatic plant_codeword_b(input int lane2_symbols, input bit a_symbol);
@@ -1507,6 +1508,9 @@
           apb_access(0, REG_AUDIT_INTERVAL, 0, data, slverr, timeout);
           if (timeout)
             fail($sformatf("sweep %0d: core read got no ready", step));
+          else
+            judge_read_in_flight($sformatf("sweep %0d: AUDIT_INTERVAL", step), slverr, data,
+                                 step == 0 ? 0 : step + 2, step == 0 ? 0 : step + 2);
         end
         begin
           @(negedge pclk);
@@ -1523,6 +1527,7 @@
       restart_after_core_reset(ctrl);
       wait_pairs(2);
     end
+    sweep_read_in_flight(ctrl);
     wait_pairs(4);
     settle_all();
     take_snapshot(first, 0, 4'hF);
@@ -1530,6 +1535,95 @@
     take_snapshot(second, 1, 4'hF);
     void'(judge_snapshots(first, second, 4'hF, "core reset sweep"));
     judge_counter_sums(second, "sweep");
+  endtask
+
+  // A read in flight at a core reset ends with apb_slverr and 0, or with
+  // the answer that the core gave before the reset.
+  function automatic void judge_read_in_flight(input string where, input bit slverr, input logic [31:0] data,
+                                                input longint low, input longint high);
+    if (slverr && data != 0)
+      fail($sformatf("%s: slverr with data %h", where, data));
+    else if (!slverr && (data < low || data > high))
+      fail($sformatf("%s: read %0d without slverr, the register held %0d to %0d", where, data, low, high));
+  endfunction
+
+  // The core reset falls in the last pclk cycles of a read, 7 to 17 ns after
+  // the setup phase for AUDIT_INTERVAL and 28 to 40 ns for BURSTS of a lane,
+  // whose answer takes the extra trip into lane_clk.
+  localparam int IN_FLIGHT_STEPS = 24;
+
+  task automatic sweep_read_in_flight(input logic [31:0] ctrl);
+    int failures;
+    failures = 0;
+    for (int step = 0; step < 2 * IN_FLIGHT_STEPS; step++) begin
+      bit          lane_read;
+      int          lane;
+      int          place;
+      logic [11:0] address;
+      real         offset_ns;
+      logic [31:0] data;
+      bit          slverr;
+      bit          timeout;
+      realtime     asked;
+      realtime     answered;
+      realtime     reset_at;
+      int          low;
+      int          high;
+      lane_read = step >= IN_FLIGHT_STEPS;
+      lane = step % LANES;
+      place = step % IN_FLIGHT_STEPS;
+      if (lane_read) begin
+        offset_ns = 28.0 + 12.0 * place / (IN_FLIGHT_STEPS - 1);
+        address = lane_address(lane, LANE_BURSTS);
+      end else begin
+        offset_ns = 7.0 + 10.0 * place / (IN_FLIGHT_STEPS - 1);
+        address = REG_AUDIT_INTERVAL;
+      end
+      write_register(REG_AUDIT_INTERVAL, 32'h1234);
+
+      fork
+        begin
+          apb_access(0, address, 0, data, slverr, timeout);
+          answered = $realtime;
+        end
+        begin
+          @(negedge pclk);
+          asked = $realtime;
+          #(offset_ns);
+          reset_at = $realtime;
+          core_reset_begin();
+        end
+      join
+
+      // Lane events are seen here about five lane cycles after they count
+      #8ns;
+      if (lane_read) begin
+        low = models[lane].count_between(LANE_EVENT_BURST, lane_cleared[lane] + 8.0, asked);
+        high = models[lane].count_between(LANE_EVENT_BURST, lane_clear_began[lane] - 8.0, answered + 8.0);
+      end else begin
+        low = 32'h1234;
+        high = 32'h1234;
+      end
+      if (verbose)
+        $display("NOTE in flight %0d: %03h, reset %.2f ns after setup, slverr %0d, data %0d (%0d to %0d)", step,
+                 address, offset_ns, slverr, data, low, high);
+      if (timeout) begin
+        fail($sformatf("in flight %0d: read of %03h got no ready", step, address));
+        failures++;
+      end else if (slverr ? data != 0 : data < low || data > high) begin
+        judge_read_in_flight($sformatf("in flight %0d: read of %03h with core reset %.2f ns after setup", step,
+                                       address, offset_ns), slverr, data, low, high);
+        failures++;
+      end
+
+      #(reset_at + CORE_RESET_NS - $realtime);
+      core_reset_end();
+      repeat (10) @(negedge pclk);
+      restart_after_core_reset(ctrl);
+      wait_pairs(2);
+    end
+    if (failures > 0)
+      $display("NOTE in flight: %0d of %0d reads ended wrong", failures, 2 * IN_FLIGHT_STEPS);
   endtask
 
   // Every reset at its minimum length, all together and each alone, from a
@@ -1611,6 +1705,269 @@
   endtask
 
   // ==========================================================================
+  // Ordering rules of the top
+  // ==========================================================================
+
+  task automatic fresh_start();
+    for (int lane = 0; lane < LANES; lane++)
+      models[lane].stop_markers();
+    reset_all(LANE_RESET_NS, CORE_RESET_NS, APB_RESET_NS);
+    pairs = new();
+    for (int lane = 0; lane < LANES; lane++)
+      models[lane].pairs = pairs;
+    log_cleared_below = 0;
+  endtask
+
+  // Both codewords' headers of the newest entry, with LOG_COUNT.
+  task automatic read_log_front(output logic [31:0] count, output logic [31:0] front [2]);
+    read_register(REG_LOG_COUNT, count);
+    for (int codeword = 0; codeword < 2; codeword++)
+      read_log_word(0, codeword, 2, 3, front[codeword]);
+  endtask
+
+  task automatic wait_audit_end(inout audit_tally_t tally, input string where);
+    longint  first;
+    realtime started;
+    first = tally.seen;
+    started = $realtime;
+    while (tally.seen == first && $realtime - started < 10000.0)
+      watch_audits(4'hF, 500.0, tally);
+    if (tally.seen == first)
+      fail($sformatf("%s: no audit ended in 10 us", where));
+  endtask
+
+  // Watches audits for the given time while the log must stay as it was
+  // when the freeze took hold. Returns the number of audits seen.
+  task automatic audits_while_frozen(input realtime duration, inout audit_tally_t tally,
+                                     input string where, output longint audits);
+    logic [31:0] count;
+    logic [31:0] front [2];
+    logic [31:0] again;
+    logic [31:0] later [2];
+    realtime     started;
+    longint      first;
+    read_register(REG_CORE_STATUS, again);
+    expect_equal({where, ": log_frozen"}, again[0], 1);
+    read_log_front(count, front);
+    first = tally.seen;
+    started = $realtime;
+    while ($realtime - started < duration) begin
+      watch_audits(4'hF, 1000.0, tally);
+      read_log_front(again, later);
+      if (again != count || later[0] != front[0] || later[1] != front[1]) begin
+        fail($sformatf("%s: log moved while frozen (LOG_COUNT %0d to %0d, newest A %h to %h, B %h to %h)",
+                       where, count, again, front[0], later[0], front[1], later[1]));
+        count = again;
+        front = later;
+      end
+    end
+    audits = tally.seen - first;
+  endtask
+
+  // Sampling and copying go on while the log is frozen, so audits keep
+  // their rate through a software freeze and a freeze on an uncorrectable
+  // codeword.
+  localparam realtime AUDIT_WINDOW_NS = 15000.0;
+
+  // The lane clocks differ by up to 0.75 ps, which over a phase of about
+  // 40 us would move the lanes more than a pair apart and truncate
+  // codewords. The slower lanes therefore start their markers earlier, so
+  // the lanes are in step in the middle of the phase.
+  localparam int FREEZE_DELAY [LANES] = '{10, 5, 15, 0};
+
+  task automatic rules_audit_freeze();
+    logic [31:0]  ctrl;
+    logic [31:0]  data;
+    audit_tally_t tally;
+    longint       count_before;
+    longint       count_frozen;
+    longint       count_after;
+    longint       mark;
+
+    // Light errors on every lane
+    fresh_start();
+    for (int engine = 0; engine < LANES; engine++)
+      program_random(engine, 1, 3, 400, 1000, 60 + 17 * engine);
+    write_register(REG_AUDIT_INTERVAL, 32'h1);
+    ctrl = 32'h0;
+    ctrl[3:0] = 4'hF;
+    ctrl[11:8] = 4'hF;
+    ctrl[CTRL_AUDIT_ENABLE] = 1'b1;
+    start_exact(ctrl, 20, FREEZE_DELAY);
+    tally = '{default: 0};
+
+    // Software freeze
+    watch_audits(4'hF, 1000.0, tally);
+    mark = tally.seen;
+    watch_audits(4'hF, AUDIT_WINDOW_NS, tally);
+    count_before = tally.seen - mark;
+    wait_audit_end(tally, "before the freeze");
+    ctrl[CTRL_LOG_FREEZE] = 1'b1;
+    write_ctrl(ctrl);
+    audits_while_frozen(AUDIT_WINDOW_NS, tally, "software freeze", count_frozen);
+    ctrl[CTRL_LOG_FREEZE] = 1'b0;
+    write_ctrl(ctrl);
+    mark = tally.seen;
+    watch_audits(4'hF, AUDIT_WINDOW_NS * 2 / 3, tally);
+    count_after = tally.seen - mark;
+    $display("NOTE audits: %0d in %0t before, %0d in %0t during and %0d in %0t after a software freeze",
+             count_before, AUDIT_WINDOW_NS, count_frozen, AUDIT_WINDOW_NS, count_after, AUDIT_WINDOW_NS * 2 / 3);
+    if (count_before < 3 || count_after < 2)
+      fail($sformatf("audits: %0d before and %0d after a software freeze", count_before, count_after));
+    if (count_frozen < 3 || count_frozen + 2 < count_before)
+      fail($sformatf("audits: %0d in %0t during a software freeze against %0d before", count_frozen,
+                     AUDIT_WINDOW_NS, count_before));
+    read_register(REG_LOG_COUNT, data);
+    expect_equal("LOG_COUNT after a software freeze", data, LOG_PAIRS);
+
+    // Freeze on uncorrectable
+    // Codeword B of every pair has 18 errored symbols, so it freezes the log
+    // and is never audited. Codeword A has one, on lane 3.
+    fresh_start();
+    plant_codeword_b(6, 1);
+    write_register(REG_AUDIT_INTERVAL, 32'h1);
+    ctrl = 32'h0;
+    ctrl[3:0] = 4'hF;
+    ctrl[11:8] = 4'hF;
+    ctrl[CTRL_AUDIT_ENABLE] = 1'b1;
+    start_exact(ctrl, 120, FREEZE_DELAY);
+    tally = '{default: 0};
+    watch_audits(4'hF, 1000.0, tally);
+    mark = tally.seen;
+    watch_audits(4'hF, AUDIT_WINDOW_NS, tally);
+    count_before = tally.seen - mark;
+    wait_audit_end(tally, "before the freeze on uncorrectable");
+    ctrl[CTRL_FREEZE_ON_UNC] = 1'b1;
+    write_ctrl(ctrl);
+    wait_pairs(3);
+    audits_while_frozen(AUDIT_WINDOW_NS, tally, "freeze on uncorrectable", count_frozen);
+    $display("NOTE audits: %0d in %0t before and %0d during a freeze on uncorrectable", count_before,
+             AUDIT_WINDOW_NS, count_frozen);
+    if (count_before < 3)
+      fail($sformatf("audits: %0d in %0t before a freeze on uncorrectable", count_before, AUDIT_WINDOW_NS));
+    if (count_frozen < 3 || count_frozen + 2 < count_before)
+      fail($sformatf("audits: %0d in %0t during a freeze on uncorrectable against %0d before", count_frozen,
+                     AUDIT_WINDOW_NS, count_before));
+    ctrl[CTRL_FREEZE_ON_UNC] = 1'b0;
+    write_ctrl(ctrl);
+    clear_log();
+    read_register(REG_CORE_STATUS, data);
+    expect_equal("log_frozen after CLEAR.log", data[0], 0);
+  endtask
+
+  // The marker that should carry pair 165 on lane 2 carries 167 at its
+  // right place, and the markers after it carry 166, 167 and 168. Lane 2
+  // closes 167 twice: with the errors of the span of 165 at the marker of
+  // 166, and complete at the marker of 168. The table stores both, so pair
+  // 167 must retire unpredicted.
+  localparam int RENUMBERED_PAIR = 165;
+  localparam int REPEATED_PAIR   = 167;
+
+  task automatic rules_second_close();
+    int          delay [LANES];
+    logic [31:0] ctrl;
+    logic [31:0] data;
+    snapshot_t   first;
+    snapshot_t   second;
+    int          newest;
+    int          visible;
+    int          entry;
+
+    fresh_start();
+    for (int engine = 0; engine < LANES; engine++)
+      program_random(engine, 1, 3, 80, 300, 40 + 11 * engine);
+    models[2].renumber_number = RENUMBERED_PAIR;
+    models[2].renumber_seq = REPEATED_PAIR;
+    ctrl = 32'h0;
+    ctrl[3:0] = 4'hF;
+    ctrl[11:8] = 4'hF;
+    delay = '{0, 0, 0, 0};
+    start_exact(ctrl, RENUMBERED_PAIR - 12, delay);
+    wait_pairs(4);
+    take_snapshot(first, 0, 4'hF);
+    if (first.number >= RENUMBERED_PAIR - 2)
+      fail($sformatf("second close: first snapshot at pair %0d, too late", first.number));
+    wait_pairs(10);
+    ctrl[CTRL_LOG_FREEZE] = 1'b1;
+    write_ctrl(ctrl);
+    take_snapshot(second, 1, 4'hF);
+    models[2].renumber_number = -1;
+    void'(judge_snapshots(first, second, 4'hF, "second close of a pair"));
+    judge_counter_sums(second, "second close of a pair");
+    judge_log(4'hF, 12, 0, newest, visible);
+    entry = newest - REPEATED_PAIR;
+    if (entry < 0 || entry >= visible) begin
+      fail($sformatf("second close: pair %0d not in the log (newest %0d)", REPEATED_PAIR, newest));
+    end else begin
+      for (int codeword = 0; codeword < 2; codeword++) begin
+        read_log_word(entry, codeword, 2, 3, data);
+        if (data[28])
+          fail($sformatf("second close: pair %0d %s logged complete with %0d errored symbols", REPEATED_PAIR,
+                         codeword ? "B" : "A", data[21:12]));
+      end
+    end
+    ctrl[CTRL_LOG_FREEZE] = 1'b0;
+    write_ctrl(ctrl);
+  endtask
+
+  // With every lane out of the set, lane 3 is added and removed 35 to 50 ns
+  // later, so the removal reaches the accounting about when lane 3's first
+  // close arrives. That close is a restart close, so no pulse may classify
+  // a pair. The pulses step over the phase of lane 3's markers and the
+  // spacing of the two writes.
+  localparam int SET_PULSES = 150;
+
+  task automatic lane_set_pulses(input logic [31:0] ctrl);
+    logic [31:0] data;
+    logic [31:0] codewords;
+    int          classified_pulses;
+    realtime     started;
+    realtime     second_at;
+
+    ctrl[3:0] = 4'h0;
+    write_ctrl(ctrl);
+    models[3].check_transmit = 0;
+    wait_pairs(4);
+    write_register(REG_SNAPSHOT, 32'h1);
+    read_register(REG_COUNTERS, codewords);
+    classified_pulses = 0;
+
+    for (int pulse = 0; pulse < SET_PULSES; pulse++) begin
+      wait_marker_driven(3);
+      #(real'(pulse % 26));
+      @(negedge pclk);
+      started = $realtime;
+      second_at = started + 40.0 + 5.0 * ((pulse / 26) % 4) - 1.0;
+      ctrl[3] = 1'b1;
+      write_ctrl(ctrl);
+      if ($realtime > second_at)
+        fail($sformatf("lane-set pulse %0d: first CTRL write ended %.1f ns late", pulse, $realtime - second_at));
+      else
+        #(second_at - $realtime);
+      ctrl[3] = 1'b0;
+      write_ctrl(ctrl);
+
+      wait_pairs(6);
+      write_register(REG_SNAPSHOT, 32'h1);
+      read_register(REG_COUNTERS, data);
+      if (data != codewords) begin
+        classified_pulses++;
+        fail($sformatf("lane-set pulse %0d: CODEWORDS grew by %0d with no lane taking part", pulse,
+                       data - codewords));
+        codewords = data;
+      end
+    end
+    if (classified_pulses > 0)
+      $display("NOTE lane-set pulses: %0d of %0d classified a pair", classified_pulses, SET_PULSES);
+  endtask
+
+  task automatic test_rules();
+    bring_up();
+    rules_second_close();
+    rules_audit_freeze();
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
 
@@ -1625,6 +1982,7 @@
       "skew":     test_skew();
       "log":      test_log();
       "resets":   test_resets();
+      "rules":    test_rules();
       default:    fail({"unknown test ", test_name});
     endcase
     finish_bench();
