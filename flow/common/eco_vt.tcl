@@ -48,9 +48,26 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The resizer takes a cell of another layout as the Vt twin of a cell whose
+# own twins are barred: on the top of commit d45281c it swapped the hold
+# buffer HB4xp67_R for BUFx4_SL, which the check at the end stopped. Cells
+# of barred masters are therefore held during this step.
+set held {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+            lappend held [$inst getName]
+            break
+        }
+    }
+}
+set_dont_touch [get_cells $held]
+
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp -verbose
+unset_dont_touch [get_cells $held]
 summary setup
 
 # ----------------------------------------------------------------------------
