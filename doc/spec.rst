@@ -1037,7 +1037,8 @@ test=counters             Register map, snapshots under traffic, truncation, the
                           16-symbol audit before the audit counters are cleared.
 test=engine               Table reads and rewrites during traffic, an engine held full
                           by a stopped lane, starved events, an enable toggled
-                          mid-pair.
+                          mid-pair, and 150 pulses of one lane's enable with no other
+                          lane in the set, which must classify no pair.
 test=skew                 Lane skews of 3 words and 7 pairs, a lane held in reset for
                           20 pairs, removed and brought back, then a clean lane 3
                           pairs ahead while lane 0 has records in every lane cycle.
@@ -1049,11 +1050,20 @@ test=log,case=audit       Audits while the log wraps and a planted miscorrection
 test=resets               Each reset alone in mid-traffic at a random phase, accesses
                           while it is held, in flight and in the first cycle after,
                           and a one-cycle lane reset during a read with pclk at 40 ns.
-test=resets,case=sweep    Each reset edge swept over a transfer between clocks.
+test=resets,case=sweep    Each reset edge swept over a transfer between clocks, and a
+                          core reset swept over the end of a core and a lane register
+                          read in 48 positions, each ending with apb_slverr and 0 or
+                          with the register's value.
 test=resets,case=random   Every reset at its minimum length, together and alone, from
                           a random start state.
 test=workload,seed=6      The workload with the bench's sixth random seed, whose
                           traffic fills all four lane buffers of the log writer.
+test=rules                A lane that closes one pair twice, which makes the pair
+                          unpredicted, audits counted before, during and after a
+                          software freeze and during a freeze on uncorrectable, with
+                          the log polled to stay frozen, and two silent lanes joining
+                          the set at 48 phases around a retirement, which must
+                          retire no pair until they close.
 ========================= =================================================================
 
 The workload's figures are held to their goals by sign-off: word_rate_pct

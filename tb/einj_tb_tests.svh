@@ -1961,10 +1961,80 @@
       $display("NOTE lane-set pulses: %0d of %0d classified a pair", classified_pulses, SET_PULSES);
   endtask
 
+  // Lanes 0 and 1 run in step, and lanes 2 and 3 carry no markers, so they
+  // never deliver a close. Each phase adds lanes 2 and 3, takes a snapshot
+  // and removes them again. No pair may retire while they are in the set, so
+  // UNPREDICTED must not grow.
+  // The CTRL write starts at the first pclk fall after the offset, 4 to 12 ns
+  // after the marker. A start about 7 to 9 ns after it puts the change in the
+  // cycle in which the marker's pair retires.
+  localparam int  JOIN_PHASES   = 48;
+  localparam int  JOIN_STEPS    = 12;
+  localparam real JOIN_FIRST_NS = 4.0;
+  localparam real JOIN_STEP_NS  = 0.25;
+
+  task automatic rules_lane_join();
+    logic [31:0] ctrl;
+    logic [31:0] joined;
+    logic [31:0] data;
+    logic [31:0] unpredicted;
+    snapshot_t   first;
+    snapshot_t   second;
+    int          number;
+    real         offset_ns;
+    int          failed;
+
+    // Light errors on lanes 0 and 1
+    fresh_start();
+    for (int engine = 0; engine < 2; engine++)
+      program_cycle(engine, 30 + 13 * engine, 3, 250);
+    ctrl = 32'h0;
+    ctrl[1:0] = 2'h3;
+    ctrl[9:8] = 2'h3;
+    write_ctrl_settled(ctrl);
+    wait_lane_cycles(0, 200);
+    for (int lane = 0; lane < 2; lane++)
+      models[lane].start_markers(0, 60, 0);
+    wait_pairs(4);
+    take_snapshot(first, 0, 4'h3);
+    unpredicted = 32'(first.value[CNT_UNPREDICTED]);
+    joined = ctrl;
+    joined[3:2] = 2'h3;
+    failed = 0;
+
+    for (int phase = 0; phase < JOIN_PHASES; phase++) begin
+      // Later of the two lanes' markers of one pair
+      number = models[0].next_number;
+      while (models[0].next_number <= number || models[1].next_number <= number)
+        @(negedge lane_clk[0] or negedge lane_clk[1]);
+
+      // Join, snapshot, leave
+      offset_ns = JOIN_FIRST_NS + JOIN_STEP_NS * (phase % JOIN_STEPS);
+      #(offset_ns);
+      write_ctrl(joined);
+      write_register(REG_SNAPSHOT, 32'h1);
+      write_ctrl(ctrl);
+      read_register(REG_COUNTERS + 12'(8 * CNT_UNPREDICTED), data);
+      if (data != unpredicted) begin
+        failed++;
+        fail($sformatf("lane join %0d, %.2f ns after marker %0d: pair retired unpredicted before lanes 2 and 3 closed",
+                       phase, offset_ns, number));
+        unpredicted = data;
+      end
+    end
+
+    wait_pairs(2);
+    take_snapshot(second, 0, 4'h3);
+    void'(judge_snapshots(first, second, 4'h3, "lane join"));
+    if (failed > 0)
+      $display("NOTE lane join: %0d of %0d phases retired a pair unpredicted", failed, JOIN_PHASES);
+  endtask
+
   task automatic test_rules();
     bring_up();
     rules_second_close();
     rules_audit_freeze();
+    rules_lane_join();
   endtask
 
   // ==========================================================================
