@@ -324,15 +324,15 @@ the Specification's limit of 10 um (runs/checks/channels_top.txt).
 The block has 20 chains. Chain k runs from scan_in[k] to scan_out[k], and
 the top's scan ports are on its south edge (section 2.2). Chains are
 stitched by location after placement, so the RTL and the synthesized
-netlist tie scan_out low. The chains of the third-pass build are given in
+netlist tie scan_out low. The chains of the current build are given in
 the following table (runs/checks/scan_top.txt).
 
 ================ ====== =========================================== ============ ======== ===========
 Chains           Level  Flops                                       Lockup       Length   Inverting
 ================ ====== =========================================== ============ ======== ===========
-0                top    the APB's pclk flops, then core_clk flops   pclk to      2,941    yes
+0                top    the APB's pclk flops, then core_clk flops   pclk to      2,952    no
                                                                     core_clk
-1 to 3           top    core_clk flops                              none         2,940    no
+1 to 3           top    core_clk flops                              none         2,952    no
 4 + 4N           lane N core_clk flops, then lane_clkN flops        core_clk to  1,127    yes
                                                                     lane_clkN
 5 + 4N to 7 + 4N lane N lane_clkN flops                             none         1,127    yes

@@ -70,6 +70,10 @@ full build de79d13, lane     signoff      +7.4       0       +9.4 (FF)  0       
 full build de79d13, top      signoff      +5.5       0       +1.3 (FF)  0        0     9,479      einj_top_closure.rst
 full build 700ed6f, lane     signoff      +7.4       0       +9.4 (FF)  0        0     3,534      einj_top_closure.rst
 full build 700ed6f, top      signoff      +5.5       0       +1.3 (FF)  0        0     9,479      einj_top_closure.rst
+top, repaired RTL            global route +14.9      0       +8.7       0        -     -          einj_top_closure.rst
+top, repaired RTL, no Vt     routed       -3.3       -       -          0        0     -          einj_top_closure.rst
+build 9e75586, lane          signoff      +7.4       0       +9.4 (FF)  0        0     3,534      einj_top_closure.rst
+build 9e75586, top           signoff      +8.4       0       +5.8 (FF)  0        0     9,485      einj_top_closure.rst
 ============================ ============ ========== ======= ========== ======== ===== ========== ==========================
 
 The routed lane's WNS is the flow's own figure at the end of routing. The
