@@ -18,16 +18,16 @@ einj_lane,wire_length_um,118454
 einj_top,bench_burst_rate_pct,50
 einj_top,bench_lane_latency_cycles,4
 einj_top,bench_word_rate_pct,100
-einj_top,cell_area_um2,9478.68
+einj_top,cell_area_um2,9484.84
 einj_top,core_area_um2,50549
 einj_top,die_area_um2,52521.6
 einj_top,excepted_endpoints,396
 einj_top,exceptions,22
-einj_top,hold_slack_ns,0.001281
+einj_top,hold_slack_ns,0.00575
 einj_top,max_delays_ns,0.8
 einj_top,period_ns,0.941
-einj_top,power_mw,56.9012
-einj_top,setup_slack_ns,0.005521
-einj_top,synth_cells,56901
-einj_top,timed_endpoints,50340
-einj_top,wire_length_um,475731
+einj_top,power_mw,57.6463
+einj_top,setup_slack_ns,0.00837
+einj_top,synth_cells,57253
+einj_top,timed_endpoints,50528
+einj_top,wire_length_um,472557
