@@ -459,8 +459,9 @@ reference model follows them.
   pair is in the table, is not waited for and need not be complete. Any other
   close of such a lane is dropped without a skew flag. Records are logged
   whatever the lane set.
-- A lane that joins the set is waited for from its first close after
-  joining.
+- A lane that joins the set is waited for at once; only its closes after
+  joining count. A close held for a lane that leaves the set is dropped
+  without a skew flag.
 - In one core cycle the accounting first applies a lane-set change, then
   retires at most one pair, then retries held closes, and then takes the
   arriving words of lanes 0 to 3 in order, each word's close before its
@@ -473,8 +474,9 @@ reference model follows them.
   lane has stored a complete close for it. A pair for which a lane stores two
   closes is unpredicted. The codeword totals add the stored closes' counts.
 - A lane whose close jumps up to 13 pairs ahead of the oldest open pair
-  loses no close to forcing. A jump of 14 or more can cost the lane its next
-  close, which then sets its skew-error flag.
+  loses no close to forcing when its next close comes a pair period later.
+  A jump of 14 or more can cost the lane its next close, which then sets its
+  skew-error flag.
 - A close that arrives while its lane's holding register is full is dropped
   and sets that lane's skew-error flag.
 - The pair that starts the table is marked truncated in both codewords,
@@ -484,8 +486,8 @@ reference model follows them.
   codeword. A record of a pair 2 to 8 ahead marks that pair's codeword
   truncated. A record 9 to 127 ahead is lost, and the lane remembers the
   newest such pair per codeword. Its close of that pair, judged as it
-  arrives, marks the codeword truncated. Older records, and any before the
-  table starts, are ignored.
+  arrives with the records of its own word, marks the codeword truncated.
+  Older records, and any before the table starts, are ignored.
 - A record of the oldest pair that arrives while that pair is retiring is
   lost and marks its codeword truncated.
 - The 48-bit counters wrap. The audit counters saturate at 32 bits.

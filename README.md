@@ -17,20 +17,17 @@ coloured by unit, the six SRAMs and the pins on the die edge.
 
 ## Status
 
-The top's RTL changed after the build of commit 700ed6f: the register
-answer keeps its value over a core reset, a lane's second close of one pair
-makes the pair unpredicted, a retirement request is dropped when the lane
-set is about to change, and the log's row builders run while the log is
-frozen, so audits go on. The SRAMs' setup and hold checks are now taken
-10% larger (55 ps), as the specification's section 7 asks. The top was laid
-out again from the layout inputs of commit 9e75586 on a new machine with an
-empty build folder, in the order of `make signoff`, and `signoff run` read
-SIGNOFF PASS on both levels (runs/einj_top_closure.rst, section 24). The
-table below comes from that build.
+The table below and the figures in this section come from one build of
+the layout inputs of commit 9e75586, laid out on an empty build folder in
+the order of `make signoff` (runs/einj_top_closure.rst, section 24).
+`signoff run` read SIGNOFF PASS on both levels of that build, with the
+SRAMs' setup and hold checks taken 10% larger (55 ps), as the
+specification's section 7 asks.
 
 - einj_lane: **SIGNOFF PASS** (28 groups), setup +7.4 ps at SS, hold +9.4
   ps at FF, die 6,256.6 um2 against the goal of 6,260 um2, utilization
-  61.52% against 62%. Its RTL and layout are those of the build of 700ed6f.
+  61.52% against 62%. Its RTL and layout inputs are unchanged since commit
+  700ed6f.
 - einj_top: **SIGNOFF PASS** (29 groups) on commit 9e75586, setup +8.4 ps
   at SS, hold +5.8 ps at FF and +10.4 ps at TT with the SRAMs' 55 ps
   checks, clock-pin slew 48.1 ps at TT, worst slew 271.9 ps at SS,
@@ -50,9 +47,8 @@ table below comes from that build.
   placed-utilization ceiling, after three attempts (the measured final
   figure meets the specification's 62%).
 - The Vt swap stage (`make eco-vt`), which moves no wire, is on for the
-  top; on this build it mended setup from -3.3 to +8.4 ps on the flow's
-  extraction, after it was made to hold cells of barred masters (its own
-  check had stopped a swap of a hold buffer to another cell). The
+  top, and holds cells of barred masters; on this build it mended setup
+  from -3.3 to +8.4 ps on the flow's extraction. The
   routed-database ECO stage with new cells (`ECO=1`, flow/einj_top/eco.tcl)
   stays off and outside the build and CI: it last ran on the routed
   database of commit dd323e4, where its detailed route met the router's
